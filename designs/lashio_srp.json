@@ -1,0 +1,90 @@
+{
+  "top": "lashio_srp",
+  "files": [
+    "rtl/common/srp_config_pkg.sv",
+    "rtl/common/srp_secded_enc.sv",
+    "rtl/common/srp_secded_dec.sv",
+    "rtl/common/srp_clock_gate.sv",
+    "rtl/common/srp_sync.sv",
+    "rtl/common/srp_reset_sync.sv",
+    "rtl/common/srp_sram_256x64.sv",
+    "rtl/common/srp_sram_256x128.sv",
+    "rtl/common/srp_sram_256x256.sv",
+    "rtl/lane/srp_lane_cache.sv",
+    "rtl/lane/srp_lane_ecmp.sv",
+    "rtl/lane/srp_lane_label.sv",
+    "rtl/lane/srp_lane.sv",
+    "rtl/top/srp_core_reset.sv",
+    "rtl/top/srp_request_stage.sv",
+    "rtl/top/srp_path_select.sv",
+    "rtl/top/srp_policy_lookup.sv",
+    "rtl/top/srp_dispatch_queue.sv",
+    "rtl/top/srp_list_read.sv",
+    "rtl/top/srp_result_merge.sv",
+    "rtl/top/srp_error_counters.sv",
+    "rtl/top/srp_reg_port.sv",
+    "rtl/top/srp_reg_core.sv",
+    "rtl/top/lashio_srp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lashio_srp_tb",
+    "files": [
+      "model/srp_model_pkg.sv",
+      "tb/lashio_srp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/srp_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x256",
+    "srp_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lashio_srp/config.mk",
+    "sdc": [
+      "constraints/lashio_srp/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

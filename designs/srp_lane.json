@@ -1,0 +1,76 @@
+{
+  "top": "srp_lane",
+  "files": [
+    "rtl/common/srp_config_pkg.sv",
+    "rtl/common/srp_secded_enc.sv",
+    "rtl/common/srp_secded_dec.sv",
+    "rtl/common/srp_clock_gate.sv",
+    "rtl/common/srp_sync.sv",
+    "rtl/common/srp_reset_sync.sv",
+    "rtl/common/srp_sram_256x64.sv",
+    "rtl/common/srp_sram_256x128.sv",
+    "rtl/common/srp_sram_256x256.sv",
+    "rtl/lane/srp_lane_cache.sv",
+    "rtl/lane/srp_lane_ecmp.sv",
+    "rtl/lane/srp_lane_label.sv",
+    "rtl/lane/srp_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lashio_srp_tb",
+    "instance": "dut.u_lane0",
+    "files": [
+      "rtl/top/srp_core_reset.sv",
+      "rtl/top/srp_request_stage.sv",
+      "rtl/top/srp_path_select.sv",
+      "rtl/top/srp_policy_lookup.sv",
+      "rtl/top/srp_dispatch_queue.sv",
+      "rtl/top/srp_list_read.sv",
+      "rtl/top/srp_result_merge.sv",
+      "rtl/top/srp_error_counters.sv",
+      "rtl/top/srp_reg_port.sv",
+      "rtl/top/srp_reg_core.sv",
+      "rtl/top/lashio_srp.sv",
+      "model/srp_model_pkg.sv",
+      "tb/lashio_srp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/srp_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/srp_lane/config.mk",
+    "sdc": [
+      "constraints/srp_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,129 @@
+========================
+Lashio-SRP Design Review
+========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it. The table below keeps every finding that
+held, with its severity, the fix taken into the specification, and the test
+or run that covers it. Findings S1 and S2 come from a second reading of the
+plan. A covering test marked *planned* has not run yet.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - An eight-SID list accepted at edge 0 and a cache write at edge 1. A
+       write with a fixed broadcast edge lands on the edge that carries the
+       list's SIDs 4 to 7, and a list write at a fixed edge overtakes an
+       older queued request.
+     - high
+     - Writes take a dispatch-queue entry and act at the edges that follow
+       their leaving the queue head. The credit rule counts them. The lane
+       asserts that no SRAM sees a write and a lookup in one cycle.
+     - bench ``test=random`` (seeds 1 and 2), directed cases of both kinds
+       inside it, and the lane's assertion
+   * - R2
+     - An injected single error in ECMP group 5 comes back with the same
+       corrected flag as a cache or SRGB error, so counts by table cannot
+       be kept.
+     - medium
+     - The lane result has one corrected flag for each lane table and an
+       uncorrectable code for each. The hub adds up to four events of one
+       kind in a cycle.
+     - bench ``test=ecc``: single and double errors in each of the five
+       tables, all ten counters read before and after
+   * - R3
+     - ``rst_n`` asserts while ``req_valid`` and ``req_ready`` are high. The edge
+       that clears the request register also completes a transfer, and the
+       request is lost.
+     - medium
+     - The synchronized core reset clears ``req_ready`` one cycle before the
+       rest of the core. Requests in flight at a core reset are discarded,
+       as the interface specification states.
+     - bench ``test=reset_core``: ``rst_n`` alone at several phases with
+       ``req_valid`` high, and a request in the first cycle after release
+   * - R4
+     - An ECMP group with count 7 and flow hash 0xDB6E gives member 6, a
+       slot that does not exist, and an OK label.
+     - high
+     - A count of zero or above six is the punt BAD_GROUP.
+     - bench ``test=punts``: count 7 with hashes 0xDB6D, 0xDB6E and 0xFFFF,
+       and count 0
+   * - R5
+     - SRGB base 0xFFF00, size 0x200, index 0x100. The range check passes
+       and the 20-bit sum wraps to label 0 with OK status.
+     - high
+     - A carry out of bit 19 is a RANGE punt.
+     - bench ``test=punts``: index 0x0FF (label 0xFFFFF) and 0x100 (punt)
+   * - R6
+     - Prefix and adjacency SIDs resolve alike, so SID bit 26 has no load
+       after the tag compare and synthesis removes its registers. The
+       metal-only late change would then need new flops.
+     - high
+     - Both type bits are carried to the lane's last stage and decoded
+       there, since binding and reserved SIDs get different codes. The late
+       change is then combinational.
+     - check of the first lane synthesis for both type-bit registers at the
+       last stage; ECO rehearsal on the first routed lane (planned)
+   * - R7
+     - Six 16.72 by 42 um SRAMs with all pins on one 42 um edge do not fit
+       as a row in the 120 by 112 um lane, and side by side they leave
+       6.6 um channels for 278 pins.
+     - high
+     - Three columns of two stacked macros on the side away from the pins.
+       The two cache columns face a shared channel of at least 9 um, and
+       the third column faces the logic.
+     - lane floorplan script with the floorplan check; global-route
+       overflow at the channel mouths (planned)
+   * - R8
+     - Lane edge 16 holds SEC-DED of the ECMP word, a 16 by 3 multiply and a
+       6:1 mux, about 1.1 ns at the slow corner against 0.8 ns.
+     - high
+     - Member indices are precomputed from the flow hash in earlier
+       stages, and the member select only muxes.
+     - slow-corner setup report of paths into the SRGB address, from the
+       placed lane
+   * - R9
+     - SRAM power alone is 70 mW over 0.083 mm2. One feed point per bump
+       gives about 1.4% of drop at the top before logic power, and
+       single-track M7 straps cannot absorb it.
+     - high
+     - Each bump pad is several feed points across its width, M9 is
+       widened under the bumps, and the limit is split as 0.4% in the lane
+       and 1.6% at the top.
+     - ``ir`` at both levels against the limits (planned)
+   * - S1
+     - The plan does not say when a write is acknowledged. Acknowledged at
+       its slot, a core reset before its SRAM edge loses an acknowledged
+       write. Acknowledged after the SRAM write, a one-cycle port reset
+       during write A lets A's acknowledge complete write B, which is never
+       made.
+     - high
+     - A table write is acknowledged only after its last SRAM write. Staged
+       words survive a core reset, so the held request is carried out
+       again after it. After a port reset, no new request is passed to the
+       core until the core is idle, and the acknowledge is raised only for
+       the request that was passed on.
+     - bench ``test=reset_core`` (a write meeting a core reset) and
+       ``test=reset_port`` (write A cut by a port reset, write B at once)
+   * - S2
+     - The plan counts latency from edge 0 to the result register's edge
+       (23 and 24). At the ports the receiver samples one edge later, so
+       the design would measure 24 and 25, equal to both limits, and the
+       spare cycle for a long stage does not exist.
+     - high
+     - Latency is defined at the ports. The SRGB SRAM address is driven
+       directly by the member select, which removes one lane stage. The
+       port-to-port latency is 23 and 24 cycles against 24 and 25, with
+       one spare cycle.
+     - bench ``test=workload`` and ``test=long`` figures against the goals
+       ``bench_latency_cycles`` and ``bench_long_latency_cycles``

@@ -1,0 +1,51 @@
+# ============================================================================
+# srp_lane.toml  Sign-off configuration of the srp_lane partition
+# ============================================================================
+include = "signoff/srp_lane.limits.toml"
+design = "designs/srp_lane.json"
+
+[files]
+synth = "build/srp_lane/results/asap7/srp_lane/base/1_2_yosys.v"
+odb   = "build/srp_lane/results/asap7/srp_lane/base/6_final.odb"
+gds   = "build/srp_lane/results/asap7/srp_lane/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/srp_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/srp_lane/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets: the top takes 60% of each boundary path
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["in_*", "out_*", "rst_n", "scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+[power]
+workload = "test=workload"
