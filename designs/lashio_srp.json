@@ -55,13 +55,25 @@
     "top": "lashio_srp_tb",
     "files": [
       "model/srp_model_pkg.sv",
+      "tb/srp_bench_if.sv",
+      "tb/srp_bench_pkg.sv",
+      "tb/srp_tests_pkg.sv",
       "tb/lashio_srp_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=long",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +reg_period_ns=5.04 +reg_phase_ns=0.9",
+      "+test=ecc",
+      "+test=reset_core",
+      "+test=reset_port +reg_period_ns=4.97 +reg_phase_ns=2.2",
+      "+test=punts",
+      "+test=select",
+      "+test=registers +reg_phase_ns=3.7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,14 +2,9 @@
   "top": "srp_lane",
   "files": [
     "rtl/common/srp_config_pkg.sv",
-    "rtl/common/srp_secded_enc.sv",
     "rtl/common/srp_secded_dec.sv",
     "rtl/common/srp_clock_gate.sv",
-    "rtl/common/srp_sync.sv",
-    "rtl/common/srp_reset_sync.sv",
     "rtl/common/srp_sram_256x64.sv",
-    "rtl/common/srp_sram_256x128.sv",
-    "rtl/common/srp_sram_256x256.sv",
     "rtl/lane/srp_lane_cache.sv",
     "rtl/lane/srp_lane_ecmp.sv",
     "rtl/lane/srp_lane_label.sv",
@@ -32,6 +27,11 @@
     "top": "lashio_srp_tb",
     "instance": "dut.u_lane0",
     "files": [
+      "rtl/common/srp_secded_enc.sv",
+      "rtl/common/srp_sync.sv",
+      "rtl/common/srp_reset_sync.sv",
+      "rtl/common/srp_sram_256x128.sv",
+      "rtl/common/srp_sram_256x256.sv",
       "rtl/top/srp_core_reset.sv",
       "rtl/top/srp_request_stage.sv",
       "rtl/top/srp_path_select.sv",
@@ -44,13 +44,25 @@
       "rtl/top/srp_reg_core.sv",
       "rtl/top/lashio_srp.sv",
       "model/srp_model_pkg.sv",
+      "tb/srp_bench_if.sv",
+      "tb/srp_bench_pkg.sv",
+      "tb/srp_tests_pkg.sv",
       "tb/lashio_srp_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=long",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +reg_period_ns=5.04 +reg_phase_ns=0.9",
+      "+test=ecc",
+      "+test=reset_core",
+      "+test=reset_port +reg_period_ns=4.97 +reg_phase_ns=2.2",
+      "+test=punts",
+      "+test=select",
+      "+test=registers +reg_phase_ns=3.7"
     ]
   },
   "spec": "doc/interface.rst",

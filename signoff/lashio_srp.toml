@@ -61,3 +61,5 @@ reason = "scan chains are stitched by the flow after global placement"
 
 [power]
 workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

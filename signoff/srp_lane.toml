@@ -49,3 +49,16 @@ reason = "scan chains are stitched by the flow after global placement"
 
 [power]
 workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
+# Macros of the top, which the bench simulates around the lane
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["model/sram/fakeram7_256x256.v"]

@@ -36,7 +36,7 @@ module srp_reg_core (
   typedef enum logic [2:0] {
     IDLE,
     DECODE,
-    ISSUE,
+    SUBMIT,
     WAIT,
     DONE
   } access_state_t;
@@ -299,14 +299,14 @@ module srp_reg_core (
       end
       DECODE: begin
         if (table_write) begin
-          state_next = ISSUE;
+          state_next = SUBMIT;
         end else if (request_sync) begin
           state_next = DONE;
         end else begin
           state_next = IDLE;
         end
       end
-      ISSUE: begin
+      SUBMIT: begin
         if (write_taken) begin
           state_next = WAIT;
         end
@@ -341,6 +341,6 @@ module srp_reg_core (
     end
   end
 
-  assign write_pending = state == ISSUE;
+  assign write_pending = state == SUBMIT;
 
 endmodule
