@@ -200,9 +200,10 @@ Code    Name                      Condition
 ======  ========================  ===================================================================
 
 Priority between the policy codes is in the order of the table rows
-(4, 1, 2, 3, 5, then the SID punts). Among SIDs, the lowest position that
-failed is reported, and every failed SID has label 0. The labels of the
-SIDs that resolved are given even when another SID failed.
+(4, 1, 2, 3, 5, then the SID punts). For status 1 to 5 the label count,
+fail position, next hop and labels are all zero. Among SIDs, the lowest
+position that failed is reported, and every failed SID has label 0. The
+labels of the SIDs that resolved are given even when another SID failed.
 
 6. Register port
 ================
@@ -246,7 +247,9 @@ Address            Access  Name        Contents
 
 Within POLICY, address bit 10 is the way, bits 9:1 the bucket and bit 0 the
 word. Within LIST, bits 10:2 are the list index and bits 1:0 the word.
-Writes to a cache way at or above the number of ways have no effect.
+Writes to a cache way at or above the number of ways (CONFIG) have no
+effect and leave ERR_INJECT armed. Write-data bits above a word's fields
+are ignored.
 
 6.3 Table writes
 ----------------
@@ -382,7 +385,8 @@ Bits     Field       Meaning
 =======  ==========  ======================================================
 
 The next table write of any table, once its SRAM write is made, clears both
-arm bits. A lane table write flips the same bits in all four lanes.
+arm bits. Both arms on one position flip that bit twice, which leaves it
+unchanged. A lane table write flips the same bits in all four lanes.
 Positions count in the stored word, in which data bit ``k`` is position ``k``
 and check bit ``j`` follows the data at position ``D + j``. ``D`` is 120 for a
 policy word, 57 for a cache, ECMP or SRGB word, and for a list word the
@@ -413,7 +417,8 @@ Address    Counter                    Counts one for each
 =========  =========================  ==================================================
 
 A policy read counts as corrected when either way has a single error and
-neither way is uncorrectable. A list read counts when either half has a
+neither way is uncorrectable. A cache read counts as corrected in the same
+way, over every way of the set, whether or not the SID hits. A list read counts when either half has a
 single error and neither is uncorrectable, and only for requests that read
 a list (status 0, 5 or a SID punt). The lane counters count every SID
 lookup, whatever the request's final status, and up to four lane events of
@@ -422,7 +427,8 @@ the lookup read that table: the ECMP word is read after a cache hit without
 an uncorrectable error, and the SRGB word after a well-formed ECMP group
 without an uncorrectable error. A lane uncorrectable counter counts a SID
 lookup whose lane status names that table, so a binding or reserved SID,
-whose type code takes priority, is not counted there.
+whose type code takes priority, is not counted there. Its tables are
+still read, so its corrected flags are counted.
 
 7. Resolution
 =============
@@ -525,7 +531,10 @@ Bits       Lookup       Write     Meaning
 =========  ===========  ========  ===================================================
 
 A command is taken at an edge at which ``in_valid`` is high. A write
-produces no output.
+produces no output. Write commands must be at least 9 cycles apart, because
+the lane holds one write in a register until its last table write. The top
+meets this, since it sends the next write only after the register port has
+acknowledged the last one.
 
 8.2 Lane result
 ---------------
