@@ -73,7 +73,9 @@
       "+test=reset_port +reg_period_ns=4.97 +reg_phase_ns=2.2",
       "+test=punts",
       "+test=select",
-      "+test=registers +reg_phase_ns=3.7"
+      "+test=registers +reg_phase_ns=3.7",
+      "+test=scan +reg_phase_ns=2.6",
+      "+test=tables"
     ]
   },
   "spec": "doc/interface.rst",
