@@ -21,6 +21,25 @@ name = "shift"
 sdc  = ["constraints/lashio_srp/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports the specification leaves to the implementation
+# ----------------------------------------------------------------------------
+# Scan ports shift at the scan clock, so their functional budget is the
+# shift mode's 40% of the period
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+[[timing.port]]
+name    = ["clk", "reg_clk", "rst_n", "reg_rst_n"]
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -39,7 +58,7 @@ model = ["model/sram/fakeram7_256x256.v"]
 name = "srp_lane"
 lef  = "build/srp_lane/results/asap7/srp_lane/base/srp_lane.lef"
 gds  = "build/srp_lane/results/asap7/srp_lane/base/6_final.gds"
-lib  = { slow = "build/srp_lane/results/asap7/srp_lane/base/srp_lane_slow.lib", fast = "build/srp_lane/results/asap7/srp_lane/base/srp_lane_fast.lib" }
+lib  = { slow = "build/srp_lane/results/asap7/srp_lane/base/srp_lane_slow.lib", typical = "build/srp_lane/results/asap7/srp_lane/base/srp_lane_typ.lib", fast = "build/srp_lane/results/asap7/srp_lane/base/srp_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings

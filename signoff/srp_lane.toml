@@ -31,6 +31,20 @@ output_ns = [0.0, 0.48]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5.0
 
+[[timing.port]]
+name    = ["clk"]
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

@@ -1,0 +1,18 @@
+# ============================================================================
+# post_cts.tcl  Clock tree hook with port budgets on the built tree
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/lib/clock.tcl
+
+::clock::attach_macros
+
+# Port budgets count from the built tree's mean arrival, so the SDC is read
+# again before timing repair
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+estimate_parasitics -placement
+
+# Repair and legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
