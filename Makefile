@@ -166,8 +166,13 @@ clean-top:
 # early constraint check on each level
 ci-flow: lane-place
 
+# Each sign-off run empties its own folder, so every one gets its own
 ci: ci-flow top-synth
-	signoff run signoff/srp_lane.toml --only lock,design,bench
-	signoff run signoff/lashio_srp.toml --only lock,design,bench
-	signoff run signoff/srp_lane.toml --early $(LANE_RESULTS)/3_5_place_dp.odb
-	signoff run signoff/lashio_srp.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/srp_lane.toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD_DIR)/signoff/ci_srp_lane_function
+	signoff run signoff/lashio_srp.toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD_DIR)/signoff/ci_lashio_srp_function
+	signoff run signoff/srp_lane.toml --early $(LANE_RESULTS)/3_5_place_dp.odb \
+	  --out $(BUILD_DIR)/signoff/ci_srp_lane_early
+	signoff run signoff/lashio_srp.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out $(BUILD_DIR)/signoff/ci_lashio_srp_early
