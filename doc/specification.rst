@@ -1,0 +1,270 @@
+==============================
+Lashio-SRP Block Specification
+==============================
+
+1. Design
+=========
+
+Lashio-SRP is the segment-routing policy resolver of one packet pipeline of
+a carrier router ASIC. It takes a request for an endpoint and a color,
+finds the active candidate path of the policy, and resolves the path's
+segment list of up to eight SIDs into MPLS labels and the first SID's next
+hop. It is built in ASAP7 at 1.25 GHz and closed hierarchically. The top
+level ``lashio_srp`` holds the request path, the policy and list tables, the
+register port and the result merge. The partition ``srp_lane`` resolves one
+SID per cycle and is placed four times, as ``u_lane0`` to ``u_lane3``.
+
+Each of the chip's 16 pipelines carries 800 Gb/s. Minimum-size packets
+arrive at 1.19 G/s, and about 5% of cycles are kept for table writes, so
+the core clock is 1.19 / 0.95 = 1.25 GHz (0.8 ns). Ports, registers,
+tables, results and the ordering rules are given in the Lashio-SRP
+Interface Specification. This document gives the implementation plan: the
+pipeline, the memories, clocking, the floorplan, the power grid and the
+timing budgets.
+
+2. Pipeline and latency
+=======================
+
+The pipeline runs without stalls after acceptance. Each row of the
+following table names the edge at which a stage's register is loaded,
+counted from the edge that accepts the request.
+
+=====  =====  =============================================================
+Edge   Level  Stage
+=====  =====  =============================================================
+0      top    request register at the west edge
+1      top    bucket hash, policy SRAM address sampled
+2      top    policy read data registered (both ways)
+3      top    SEC-DED correction of both ways
+4      top    key compare, way and candidate select, dispatch queue write
+5      top    list SRAM address sampled from the queue head
+6      top    list read data registered
+7      top    SEC-DED correction of both halves
+8      top    lane command register, SIDs 0 to 3 (SIDs 4 to 7 at edge 9)
+9      lane   lane input register
+10     lane   set hash, cache SRAM address sampled
+11     lane   cache read data registered (every way)
+12     lane   SEC-DED correction of each way
+13     lane   tag compare and way select
+14     lane   ECMP SRAM address sampled
+15     lane   ECMP read data registered
+16     lane   SEC-DED correction of the group
+17     lane   member select drives the SRGB SRAM address
+18     lane   SRGB read data registered
+19     lane   SEC-DED correction
+20     lane   label add, range check, punt code, lane output register
+21     top    merge register in the hub
+22     top    result register at the east edge
+=====  =====  =============================================================
+
+The receiver samples ``res_valid`` at edge 23, so the latency at the ports
+is 23 cycles for lists of up to four SIDs and 24 cycles for longer lists,
+whose second group of SIDs follows one cycle later. The limits are 24 and
+25 cycles, so one cycle is spare for a stage that placed timing shows to
+be long.
+
+Member indices for every count from 1 to 6, ``(flow_hash * count) >> 16``,
+are computed in the cache stages, where the flow hash is idle. The member
+select at edge 17 is then a count check and a 6:1 mux of 8-bit neighbor
+indices, which drives the SRGB SRAM address directly. This removes the
+separate member register of the first plan.
+
+Edges 0 to 8 hold only while the dispatch queue is empty. In general the
+list read and the lane command follow the edge at which an entry leaves
+the queue head. A long list holds the head for a second cycle, and the
+8-entry queue absorbs the difference in rate. ``req_ready`` falls when the
+free entries do not cover the operations in stages 0 to 3 and the one
+that could be accepted next. A request that fails in the policy stage
+still passes every stage and returns its status at the short-list
+latency.
+
+3. Tables and memories
+======================
+
+Every stored word carries SEC-DED check bits of an extended Hamming code,
+computed by the top on the write path. Data bit ``k`` takes the ``k``-th
+codeword position that is not a power of two, check bit ``j`` covers the
+positions with bit ``j`` set, and the last check bit is even parity over
+the whole word. The memories are listed in the following table.
+
+===============  =====  ==============================  ==========================================
+Table            Level  Macros                          Entry
+===============  =====  ==============================  ==========================================
+Policy           top    4 ``fakeram_256x128``           120 data + 8 check, way by bucket half
+List             top    2 ``fakeram7_256x256``          two halves of four SIDs, 112 + 8 each
+SID cache        lane   ``CACHE_WAYS`` ``fakeram_256x64`` 57 data + 7 check, one macro per way
+ECMP groups      lane   1 ``fakeram_256x64``            member count and six neighbor indices
+Neighbor SRGB    lane   1 ``fakeram_256x64``            valid, base, size, next hop
+===============  =====  ==============================  ==========================================
+
+Every macro sits behind a wrapper, and its read data is used only by a
+register in the cycle after its enable. A macro's enable is low in every
+cycle without a read or a write.
+
+A lane table write is carried as a marker down the lane pipeline, while
+its index and word wait in one write register of the lane. The register
+port acknowledges a write only after the write is complete, so lane writes
+are always many cycles apart, and the lane asserts a spacing of at least
+9 cycles.
+
+4. Clocks, resets and test
+==========================
+
+The clocks are ``clk`` (core, 0.8 ns) and ``reg_clk`` (register port,
+5.0 ns, asynchronous). Each reset passes through a two-stage synchronizer
+of its own domain for assertion and release, and datapath and control
+flops use synchronous reset or none, because ASAP7 scan flops have no
+asynchronous reset. The core reset reaches ``req_ready`` one cycle before
+the rest of the core, so no transfer is accepted at an edge that resets
+the pipeline. The lanes take the core reset on their ``rst_n`` port and
+register it once.
+
+The register request crosses into ``clk`` through a two-stage
+synchronizer, and the address, data and direction are held in ``reg_clk``
+registers that are stable while the synchronized request is high. The
+acknowledge level returns through a synchronizer of its own, and
+``reg_ack`` and ``reg_rdata`` are ``reg_clk`` flops.
+
+Clock gates are ICG cells behind a wrapper, with the test enable tied to
+``scan_en``, on every pipeline, SRAM-capture, queue, staging and counter
+register group. Scan replaces every flop but the synchronizers, and
+``scan_mode`` bypasses the reset synchronizers. There are 21 chains, each
+within one clock domain: four in each lane, four core chains at the top
+and one register-port chain on ``reg_clk``.
+
+5. Timing budgets
+=================
+
+The core clock has 25 ps of setup and 10 ps of hold uncertainty, 5% OCV on
+cells and nets, and 10% derate on the SRAMs, which have a typical view
+only. Port budgets count from the mean clock arrival at the registers.
+
+The lane's boundary paths are split 60% to the top and 40% to the lane.
+Every lane input and output is registered, so the lane's side of each
+path is one register and a short wire. The lane's own configuration
+therefore takes 0.6 x 800 = 480 ps of input and output delay, and the top
+is left with the remaining 320 ps less the lane's clock-to-output or setup
+time. Crossings between ``clk`` and ``reg_clk`` are bounded by one core
+period with ``set_max_delay -ignore_clock_latency``, and hold is not
+checked on them, since the synchronizers and the held registers make the
+crossing. No multicycle path is used.
+
+LVT is the first threshold (flops and clock buffers), and RVT and SLVT are
+allowed in logic. SLVT is held at most at 28% of the cells of each level.
+
+6. Sizes
+========
+
+``CACHE_WAYS`` moves the lane's size most, and 3 to 5 ways are accepted.
+The first synthesis (commit 551a513, run P01 in the run table) gave the
+counts in the following table, which replace the estimates of the plan.
+The lane is far below its estimate at every way count (about 4,200 cells
+at four ways), so ``CACHE_WAYS`` is set to 5, the value nearest the
+estimate. The design is smaller than planned, and nothing is added to
+reach the estimate.
+
+==============  ===========  ===========  ==========================  ==============
+Level           Estimate     Synthesis    SRAMs                       Outline (die)
+==============  ===========  ===========  ==========================  ==============
+``srp_lane``    20,000       4,762        7 x 256x64 (five ways)      109.89 x 104.22 um
+``lashio_srp``  16,000       14,874 own   4 x 256x128, 2 x 256x256    333.90 x 222.60 um
+==============  ===========  ===========  ==========================  ==============
+
+The top's count is its own cells, without the four lanes and its six SRAMs.
+
+7. Floorplan
+============
+
+7.1 Partition
+-------------
+
+The lane outline follows from 52% starting utilization. The synthesized
+logic is 802 um2 and the seven SRAMs 4,916 um2, so the core is
+(802 + 4,916) / 0.52 = 10,996 um2. The core is 102.06 um tall, which holds
+the 84 um SRAM columns and 18 um of full rows below them, and 107.73 um
+wide. A margin of 1.08 um gives a die of 109.89 by 104.22 um, routed on M1
+to M6.
+
+The SRAMs stand in four columns of two against the west and north edges,
+away from the pins. The cache columns (ways 0 and 1, ways 2 and 3) are
+mirrored against each other so that their pins face a shared channel of
+10.8 um. Way 4 and the ECMP table form the third column, which faces the
+SRGB table across a second 10.8 um channel. The logic lies between the
+columns and the pins. The pins are on the east edge, towards its south end,
+which faces the top's central channel.
+
+7.2 Top level
+-------------
+
+The top is a 3:2 rectangle. Its height is two lanes, a central channel of
+12 um and two margins of 1.08 um (222.60 um), and its width is 333.90 um.
+A vertical band of 102 um in the middle holds the top's SRAMs and logic,
+and the four lanes fill the quadrants, mirrored so that their pins face the
+band and the central channel. The placement is listed in the following
+table.
+
+=====================  =============================================================
+Region                 Contents
+=====================  =============================================================
+Band north             policy SRAMs in two mirrored pairs, flush with the north edge
+Band centre (hub)      policy correction and select, dispatch queue, list correction,
+                       lane command and merge registers
+Band south             list SRAMs as one mirrored pair flush with the south edge,
+                       register-port logic beside them
+Central channel west   request pins at mid-height, request register at the edge
+Central channel east   result register at the edge, result pins at mid-height
+Quadrants              ``u_lane0`` NW (R0), ``u_lane1`` NE (MY), ``u_lane2`` SW (MX),
+                       ``u_lane3`` SE (R180)
+=====================  =============================================================
+
+The register port, ``clk``, ``reg_clk``, resets and scan pins are on the
+south edge of the band. The channels between the lanes and the band are
+about 5 um and the central channel 11.6 um, within the 12 um limit for
+plain channels. The top routes signals on M2 to M7. Over the lanes only
+M7 is free for the top, so east-west signals use the central channel and
+the hub. The chip reserves every third M7 track over the whole outline,
+and the flow blocks those tracks, power straps included.
+
+8. Power grid
+=============
+
+The lane grid has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, and
+its supply pins on M6. The SRAM supply pins on M4 are reached by the M5
+straps that run over each macro.
+
+The top grid repeats the rails and the M5 and M6 straps in the band, adds
+single-track M7 straps on free tracks (one VDD and one VSS strap after a
+reserved track, every 84 tracks), M8 straps of 1.6 um on a 10 um pitch and
+an M9 strap of 12 um under each bump column. Bump columns stand every
+25 um and alternate between VDD and VSS, so each rail has a bump every
+50 um in both directions. Each 16 um pad feeds its strap at four points
+across its width, 3 um apart. The M7 straps reach the lanes' M6 pins.
+
+The static IR-drop limit of 2% per rail is split as 0.4% in the lane and
+1.6% at the top, because the drops of the two levels add. SRAM power is
+taken as 2 mW for each 256x64, 3 mW for each 256x128 and 5 mW for each
+256x256 macro.
+
+9. Clock tree
+=============
+
+The core clock enters on the south edge of the band, runs up the band to
+the hub, and branches to the four lane clock pins and the hub's registers.
+The top's tree is balanced against the lane's own insertion delay, which
+the lane's timing view carries, and the flat timing check judges the
+result. SRAM clock pins are taken off the macro tree and put on the
+register tree, and trunks use a double-width rule. Clock wires are
+estimated with M5 resistance.
+
+10. Late change
+===============
+
+After sign-off, an adjacency SID (type 1) takes its label from the cache
+entry's 20-bit index field instead of the SRGB base plus the index. Both
+type bits and the index reach the lane's last stage in registers, so the
+change is combinational: about 20 label muxes and a decode. Spare cells
+(58 gates: AO22, AO21, NAND2, NOR2, inverters, AND2 and OR2) stand beside
+the lane's output registers with their inputs tied, so the change can be
+made in metal. The change is a patch to the RTL and a script on the
+signed-off lane database, with the outline and the pins frozen. The top is
+then reassembled and signed off again with the same limits.
