@@ -1,0 +1,86 @@
+# Lashio-SRP
+
+Lashio-SRP is the segment-routing policy resolver of one packet pipeline of
+a carrier router ASIC, built in ASAP7 at 1.25 GHz. It accepts one request
+per cycle, finds the active candidate path of a policy in a hashed two-way
+table, and resolves the path's list of up to eight SIDs into MPLS labels
+and a next hop on a 200-bit result bus. The top level `lashio_srp` holds
+the request path, the policy and list tables, the register port and the
+result merge. The hardened partition `srp_lane` resolves one SID per cycle
+through a five-way SID cache, an ECMP group table and a neighbor SRGB
+table, and is placed four times.
+
+![lashio_srp after placement](doc/images/lashio_srp_placed.png)
+
+The picture shows the placed top (run P02): the four lanes in the corners,
+the policy SRAMs at the north of the band, the list SRAMs at the south,
+flops in green and other cells in blue.
+
+## Targets and results
+
+Each figure names the run that made it. Runs are listed in
+`runs/runs.csv`, with a record of each in `runs/`.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock | 0.8 ns | lane placed WNS +46.2 ps, top placed WNS -21.1 ps (slow corner, ideal clock) | P01, P02 at 551a513 |
+| Sustained four-SID workload | 1 result per cycle | 1.0 | bench `test=workload`, 703f46e |
+| Latency, up to four SIDs | at most 24 cycles | 23 | bench `test=workload`, 703f46e |
+| Long lists | 0.5 per cycle, at most 25 cycles | 0.5, 24 | bench `test=long`, 703f46e |
+| Mutants caught | 26 of 30, 14 of 20 | lane 29 and 19, top 30 and 19 | sign-off `mutants`, 703f46e |
+| Coverage, top | 90% lines and branches | 99.3% and 99.1% | sign-off `coverage`, 703f46e |
+| SLVT share | at most 28% of cells | 0% at both levels, placed | P01, P02 |
+| Lane starting utilization | 52% | 52.0% (53.3% placed) | P01 |
+| Plain top channels | at most 12 um | about 5 um beside the band, 11.6 um central | P02 |
+| Reserved M7 tracks | every third track free | 1,739 of 1,739 blocked, no strap on one | P02 |
+| Lane cells | 20,000 planned | 4,762 synthesized | P01 |
+| Top cells, own | 16,000 planned | 14,874 synthesized | P02 |
+
+## Status
+
+Closed:
+- Specification (`doc/specification.rst`, `doc/interface.rst`) and the
+  review table (`doc/design_review.rst`).
+- RTL of both levels at full size, the reference model and the
+  self-checking testbench. The sign-off command's `lock`, `design`,
+  `bench`, `coverage` and `mutants` checks pass at both levels.
+- Constraints by mode, and both levels through placement on the designed
+  floorplan, with placed slow-corner timing within 5% of the period. The
+  sign-off command's early constraint check passes at both levels.
+
+Open:
+- Clock tree, routing, GDS, the lane's routed abstracts, the full sign-off
+  run at each level and flat timing across the hierarchy.
+- The late change (adjacency SIDs) and its ECO.
+- The design is not signed off: no level has a full sign-off run yet.
+
+## Building and testing
+
+The project needs the machine's `signoff` command, OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys,
+Verilator, Icarus Verilog and KLayout. Only `signoff` says whether the
+design is signed off.
+
+The test command is `make ci` (run by `.ci/run`). It places the lane,
+synthesizes the top, runs the sign-off command's function checks at both
+levels and its early constraint check on the placed lane and the
+synthesized top, and holds the placed lane to the floorplan.
+
+Other targets: `make lane-synth lane-place lane-abstract top-synth
+top-place`. Results go to `build/`, which every target can rebuild from
+the committed files. `NUM_CORES` sets the thread count (default 8).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` (SEC-DED, wrappers), `lane/`, `top/` |
+| `model/` | reference model, SRAM and clock-gate simulation models |
+| `tb/` | self-checking top-level testbench |
+| `constraints/` | SDC by level and mode (`flow`, `func`, `shift`) |
+| `flow/` | flow library and the settings, floorplan, power-grid and clock scripts of each block |
+| `signoff/` | sign-off configurations and locked limits |
+| `designs/` | design descriptions read by the sign-off command |
+| `scripts/` | the project's own checks and the layout picture |
+| `doc/` | specification, interface, review and integration notes |
+| `runs/` | run table and run records |
