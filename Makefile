@@ -168,6 +168,7 @@ ci-flow: lane-place
 
 # Each sign-off run empties its own folder, so every one gets its own
 ci: ci-flow top-synth
+	python3 scripts/check_late_change_registers.py $(LANE_RESULTS)/1_2_yosys.v
 	signoff run signoff/srp_lane.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD_DIR)/signoff/ci_srp_lane_function
 	signoff run signoff/lashio_srp.toml --only lock,design,bench,coverage,mutants \
