@@ -72,8 +72,9 @@ plan. A covering test marked *planned* has not run yet.
      - Both type bits are carried to the lane's last stage and decoded
        there, since binding and reserved SIDs get different codes. The late
        change is then combinational.
-     - check of the first lane synthesis for both type-bit registers at the
-       last stage; ECO rehearsal on the first routed lane (planned)
+     - the late-change register check on every lane synthesis in CI (both
+       type bits and the index are registers at the last stage); ECO
+       rehearsal on the first routed lane (planned)
    * - R7
      - Six 16.72 by 42 um SRAMs with all pins on one 42 um edge do not fit
        as a row in the 120 by 112 um lane, and side by side they leave
@@ -82,16 +83,17 @@ plan. A covering test marked *planned* has not run yet.
      - Three columns of two stacked macros on the side away from the pins.
        The two cache columns face a shared channel of at least 9 um, and
        the third column faces the logic.
-     - lane floorplan script with the floorplan check; global-route
-       overflow at the channel mouths (planned)
+     - lane floorplan script and the floorplan check in CI (two 10.8 um
+       channels, run P01); global-route overflow at the channel mouths
+       (planned)
    * - R8
      - Lane edge 16 holds SEC-DED of the ECMP word, a 16 by 3 multiply and a
        6:1 mux, about 1.1 ns at the slow corner against 0.8 ns.
      - high
      - Member indices are precomputed from the flow hash in earlier
        stages, and the member select only muxes.
-     - slow-corner setup report of paths into the SRGB address, from the
-       placed lane
+     - slow-corner setup report of the placed lane: +664 ps on the paths
+       through the member select (run P01)
    * - R9
      - SRAM power alone is 70 mW over 0.083 mm2. One feed point per bump
        gives about 1.4% of drop at the top before logic power, and
