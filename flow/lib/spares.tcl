@@ -63,7 +63,7 @@ proc ::spares::insert {anchor_pattern cells tie_cell} {
       set column [expr {$index % $columns}]
       if {$column == 0} {
         set tie [odb::dbInst_create $block $tie_master "spare_tie_$index"]
-        set tie_net [odb::dbNet_create $block "spare_tie_$index"]
+        set tie_net [odb::dbNet_create $block "spare_low_$index"]
         [$tie findITerm $tie_pin] connect $tie_net
         lappend ties $tie $tie_net
         ::spares::place $tie [expr {$centre_x - $column_pitch}] [expr {$centre_y + $row * $row_pitch}]

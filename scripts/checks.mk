@@ -1,0 +1,202 @@
+# ============================================================================
+# checks.mk  Own checks beside the sign-off command
+# ============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+CHECK_THREADS ?= 4
+
+CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECK_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECK_BUILD    := $(shell mkdir -p $(CHECK_ROOT)/build && realpath $(CHECK_ROOT)/build)
+CHECK_DIR      := $(CHECK_BUILD)/checks
+CHECK_VIEWS    := $(CHECK_DIR)/views
+CHECK_RUN      := $(CHECK_ROOT)/scripts/run_check.sh
+
+CHECKS := check-reset-x check-scan-lane check-scan-top \
+  check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast \
+  check-targets
+CHECK_SELFTESTS := selftest-reset-x selftest-scan selftest-flat selftest-targets
+
+.PHONY: own-checks own-checks-selftest check-views $(CHECKS) $(CHECK_SELFTESTS)
+
+# ============================================================================
+# Inputs
+# ============================================================================
+# The final databases are taken once they exist, the placed ones until then
+CHECK_LANE_BASE := $(CHECK_BUILD)/srp_lane/results/asap7/srp_lane/base
+CHECK_TOP_BASE  := $(CHECK_BUILD)/lashio_srp/results/asap7/lashio_srp/base
+CHECK_LANE_ODB   = $(firstword $(wildcard $(CHECK_LANE_BASE)/6_final.odb) $(CHECK_LANE_BASE)/3_5_place_dp.odb)
+CHECK_TOP_ODB    = $(firstword $(wildcard $(CHECK_TOP_BASE)/6_final.odb) $(CHECK_TOP_BASE)/3_5_place_dp.odb)
+
+CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+check_libs     = $(foreach vt,L R SL, \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+CHECK_SLOW_LIBS := $(call check_libs,SS)
+CHECK_FAST_LIBS := $(call check_libs,FF)
+CHECK_SRAM_LIBS := $(foreach name,fakeram_256x64 fakeram_256x128 fakeram7_256x256,$(CHECK_LIB_DIR)/$(name).lib)
+
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_ROOT)/designs/lashio_srp.json"))["files"]))')
+CHECK_RTL_MODELS := $(wildcard $(CHECK_ROOT)/model/sram/*.v) $(CHECK_ROOT)/model/cells/ICGx1_ASAP7_75t_L.v
+
+# ----------------------------------------------------------------------------
+# Netlists, parasitics and scan chains of both levels
+# ----------------------------------------------------------------------------
+check-views: $(CHECK_VIEWS)/srp_lane.chains $(CHECK_VIEWS)/lashio_srp.chains
+
+$(CHECK_VIEWS)/srp_lane.chains: $(CHECK_LANE_ODB) $(CHECK_ROOT)/scripts/export_level.tcl
+	@mkdir -p $(CHECK_VIEWS)
+	cd $(CHECK_ROOT) && FLOW_HOME=$(FLOW_HOME) EXPORT_ODB=$< EXPORT_DIR=$(CHECK_VIEWS) \
+	  EXPORT_LIBS="$(CHECK_SLOW_LIBS) $(CHECK_SRAM_LIBS)" \
+	  openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/export_level.tcl \
+	  >$(CHECK_VIEWS)/export_srp_lane.log 2>&1 || { tail -5 $(CHECK_VIEWS)/export_srp_lane.log; rm -f $@; exit 1; }
+	@tail -1 $(CHECK_VIEWS)/export_srp_lane.log
+
+# The top links the lanes by their slow view
+$(CHECK_VIEWS)/lashio_srp.chains: $(CHECK_TOP_ODB) $(CHECK_ROOT)/scripts/export_level.tcl
+	@mkdir -p $(CHECK_VIEWS)
+	cd $(CHECK_ROOT) && FLOW_HOME=$(FLOW_HOME) EXPORT_ODB=$< EXPORT_DIR=$(CHECK_VIEWS) \
+	  EXPORT_LIBS="$(CHECK_SLOW_LIBS) $(CHECK_SRAM_LIBS) $(CHECK_LANE_BASE)/srp_lane_slow.lib" \
+	  openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/export_level.tcl \
+	  >$(CHECK_VIEWS)/export_lashio_srp.log 2>&1 || { tail -5 $(CHECK_VIEWS)/export_lashio_srp.log; rm -f $@; exit 1; }
+	@tail -1 $(CHECK_VIEWS)/export_lashio_srp.log
+
+# ----------------------------------------------------------------------------
+# Cell models from the slow Liberty files
+# ----------------------------------------------------------------------------
+# Yosys leaves out the clock gate, whose statetable it cannot read, so the
+# project's own model of it is compiled beside these
+$(CHECK_DIR)/cells/asap7_cells.v:
+	@mkdir -p $(dir $@)
+	yosys -q -l $(CHECK_DIR)/cells/yosys.log \
+	  -p "$(foreach library,$(CHECK_SLOW_LIBS),read_liberty -ignore_miss_func $(library);) write_verilog -noattr $@"
+
+# ----------------------------------------------------------------------------
+# Bench figures
+# ----------------------------------------------------------------------------
+CHECK_BENCH_INPUTS := $(CHECK_ROOT)/designs/lashio_srp.json $(CHECK_ROOT)/signoff/lashio_srp.toml \
+  $(wildcard $(CHECK_ROOT)/rtl/*/*.sv $(CHECK_ROOT)/tb/*.sv $(CHECK_ROOT)/model/*.sv $(CHECK_ROOT)/model/*/*.v)
+
+# The bench's verdict is the sign-off command's to give, so only a missing
+# report stops here
+$(CHECK_DIR)/bench/report.json: $(CHECK_BENCH_INPUTS)
+	@mkdir -p $(CHECK_DIR)
+	cd $(CHECK_ROOT) && signoff run signoff/lashio_srp.toml --only bench --out $(CHECK_DIR)/bench \
+	  -j $(CHECK_THREADS) >$(CHECK_DIR)/bench.log 2>&1 || true
+	@tail -2 $(CHECK_DIR)/bench.log
+	test -f $@ && touch $@
+
+# ============================================================================
+# Checks
+# ============================================================================
+own-checks:
+	@rm -f $(CHECK_DIR)/*/*.result
+	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -k $(CHECK_DIR)/bench/report.json check-views \
+	  $(CHECK_DIR)/cells/asap7_cells.v || true
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -k -j $(CHECK_THREADS) $(CHECKS) || status=1; \
+	echo; echo "Own checks"; \
+	for entry in reset/four_state_reset scan/srp_lane:scan_shift_srp_lane scan/lashio_srp:scan_shift_lashio_srp \
+	    flat/func_slow:flat_timing_func_slow flat/func_fast:flat_timing_func_fast \
+	    flat/shift_slow:flat_timing_shift_slow flat/shift_fast:flat_timing_shift_fast \
+	    targets/design_targets; do \
+	  file=$${entry%%:*}; name=$${entry##*[:/]}; \
+	  if [ -f $(CHECK_DIR)/$$file.result ]; then cat $(CHECK_DIR)/$$file.result; \
+	  else echo "CHECK $$name FAIL cannot run: its inputs could not be made"; status=1; fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+check-reset-x:
+	cd $(CHECK_ROOT) && $(CHECK_RUN) four_state_reset 600 $(CHECK_DIR)/reset/four_state_reset.log \
+	  sh -c "iverilog -g2012 -o $(CHECK_DIR)/reset/bench.vvp -s reset_x_bench scripts/reset_x_bench.sv \
+	  $(CHECK_RTL) $(CHECK_RTL_MODELS) && vvp -n $(CHECK_DIR)/reset/bench.vvp"
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+CHECK_SCAN_MODELS := $(CHECK_DIR)/cells/asap7_cells.v $(CHECK_RTL_MODELS)
+
+check-scan-lane: $(CHECK_VIEWS)/srp_lane.chains $(CHECK_DIR)/cells/asap7_cells.v
+	$(CHECK_RUN) scan_shift_srp_lane 1800 $(CHECK_DIR)/scan/srp_lane.log \
+	  python3 $(CHECK_ROOT)/scripts/scan_shift.py --netlist $(CHECK_VIEWS)/srp_lane.v \
+	  --chains $(CHECK_VIEWS)/srp_lane.chains --models $(CHECK_SCAN_MODELS) --work $(CHECK_DIR)/scan/srp_lane
+
+# The lanes are simulated as their netlists, so the top's chains through
+# them are shifted too
+check-scan-top: check-views $(CHECK_DIR)/cells/asap7_cells.v
+	$(CHECK_RUN) scan_shift_lashio_srp 1800 $(CHECK_DIR)/scan/lashio_srp.log \
+	  python3 $(CHECK_ROOT)/scripts/scan_shift.py --netlist $(CHECK_VIEWS)/lashio_srp.v \
+	  --chains $(CHECK_VIEWS)/lashio_srp.chains --block-netlist $(CHECK_VIEWS)/srp_lane.v \
+	  --block-chains $(CHECK_VIEWS)/srp_lane.chains --models $(CHECK_SCAN_MODELS) \
+	  --work $(CHECK_DIR)/scan/lashio_srp
+
+# ----------------------------------------------------------------------------
+# Flat timing, one mode and corner a session
+# ----------------------------------------------------------------------------
+$(filter check-flat-%,$(CHECKS)): check-flat-%: check-views
+	$(CHECK_RUN) flat_timing_$(subst -,_,$*) 1800 $(CHECK_DIR)/flat/$(subst -,_,$*).log \
+	  env PROJECT_ROOT=$(CHECK_ROOT) FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLAT_DIR=$(CHECK_VIEWS) \
+	  FLAT_LIBS="$(if $(filter %-slow,$*),$(CHECK_SLOW_LIBS),$(CHECK_FAST_LIBS)) $(CHECK_SRAM_LIBS)" \
+	  sta -no_splash -exit $(CHECK_ROOT)/scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Design targets
+# ----------------------------------------------------------------------------
+CHECK_BENCH_REPORT ?= $(CHECK_DIR)/bench/report.json
+
+check-targets: $(CHECK_BENCH_REPORT)
+	@mkdir -p $(CHECK_DIR)/targets
+	cd $(CHECK_ROOT) && $(CHECK_RUN) design_targets 1800 $(CHECK_DIR)/targets/design_targets.log \
+	  env TARGETS_LANE_ODB=$(CHECK_LANE_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) \
+	  TARGETS_BENCH_REPORT=$(CHECK_BENCH_REPORT) TARGETS_DIR=$(CHECK_DIR)/targets \
+	  openroad -exit -no_splash -threads 1 scripts/check_targets.tcl
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+own-checks-selftest: check-views $(CHECK_DIR)/cells/asap7_cells.v
+	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -k -j $(CHECK_THREADS) $(CHECK_SELFTESTS)
+
+# The result register's data reset is removed
+CHECK_BAD_MERGE := $(CHECK_DIR)/selftest/srp_result_merge.sv
+
+selftest-reset-x:
+	@mkdir -p $(CHECK_DIR)/selftest
+	sed '/res_data <= .0;/d' $(CHECK_ROOT)/rtl/top/srp_result_merge.sv >$(CHECK_BAD_MERGE)
+	! cmp -s $(CHECK_ROOT)/rtl/top/srp_result_merge.sv $(CHECK_BAD_MERGE)
+	cd $(CHECK_ROOT) && $(CHECK_RUN) --expect-fail four_state_reset_selftest 600 \
+	  $(CHECK_DIR)/selftest/four_state_reset.log \
+	  sh -c "iverilog -g2012 -o $(CHECK_DIR)/selftest/reset.vvp -s reset_x_bench scripts/reset_x_bench.sv \
+	  $(patsubst rtl/top/srp_result_merge.sv,$(CHECK_BAD_MERGE),$(CHECK_RTL)) $(CHECK_RTL_MODELS) \
+	  && vvp -n $(CHECK_DIR)/selftest/reset.vvp"
+
+# The first and third flop of the lane's first chain trade places
+selftest-scan: $(CHECK_VIEWS)/srp_lane.chains $(CHECK_DIR)/cells/asap7_cells.v
+	@mkdir -p $(CHECK_DIR)/selftest
+	python3 $(CHECK_ROOT)/tests/cases/swap_scan_flops.py $(CHECK_VIEWS)/srp_lane.v \
+	  $(CHECK_VIEWS)/srp_lane.chains $(CHECK_DIR)/selftest/srp_lane.v
+	$(CHECK_RUN) --expect-fail scan_shift_selftest 1800 $(CHECK_DIR)/selftest/scan_shift.log \
+	  python3 $(CHECK_ROOT)/scripts/scan_shift.py --netlist $(CHECK_DIR)/selftest/srp_lane.v \
+	  --chains $(CHECK_VIEWS)/srp_lane.chains --models $(CHECK_SCAN_MODELS) --work $(CHECK_DIR)/selftest/scan
+
+selftest-flat: check-views
+	$(CHECK_RUN) --expect-fail flat_timing_selftest 1800 $(CHECK_DIR)/selftest/flat_timing.log \
+	  env PROJECT_ROOT=$(CHECK_ROOT) FLAT_MODE=func FLAT_CORNER=slow FLAT_DIR=$(CHECK_VIEWS) \
+	  FLAT_SDC=$(CHECK_ROOT)/tests/cases/tight_func.sdc FLAT_LIBS="$(CHECK_SLOW_LIBS) $(CHECK_SRAM_LIBS)" \
+	  sta -no_splash -exit $(CHECK_ROOT)/scripts/flat_timing.tcl
+
+selftest-targets:
+	@mkdir -p $(CHECK_DIR)/selftest/targets
+	cd $(CHECK_ROOT) && $(CHECK_RUN) --expect-fail design_targets_selftest 1800 \
+	  $(CHECK_DIR)/selftest/design_targets.log \
+	  env TARGETS_LANE_ODB=$(CHECK_LANE_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) \
+	  TARGETS_BENCH_REPORT=$(CHECK_ROOT)/tests/cases/slow_bench_report.json \
+	  TARGETS_DIR=$(CHECK_DIR)/selftest/targets \
+	  openroad -exit -no_splash -threads 1 scripts/check_targets.tcl
