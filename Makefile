@@ -25,10 +25,18 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-.PHONY: all lane-synth lane-place lane-abstract top-synth top-place ci-flow ci
-.PHONY: lane-report top-report clean-lane clean-top FORCE
+.PHONY: all lane-synth lane-place lane-cts lane-grt lane-route lane-fill lane-final
+.PHONY: lane-abstract top-synth top-place top-cts top-grt top-route top-fill top-final
+.PHONY: lane-report top-report clean-lane clean-top signoff ci-flow ci FORCE
 
-all: top-place
+all: top-final
+
+# Scripts that only the placement stages read; the later stages hash their
+# own
+PLACE_LIB := $(addprefix flow/lib/,blackbox_ports.tcl post_floorplan.tcl \
+  post_global_place.tcl reserved_tracks.tcl scan.tcl spares.tcl supply_connect.tcl)
+CLOCK_LIB := $(addprefix flow/lib/,clock.tcl post_cts.tcl)
+REPORT     = run RUN_SCRIPT=$(ROOT)/flow/lib/report_stage.tcl
 
 # ============================================================================
 # srp_lane
@@ -41,15 +49,17 @@ LANE_LOGS    := $(LANE_WORK)/logs/asap7/srp_lane/base
 LANE_ORFS     = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK)
 LANE_SYNTH    = $(ORFS_SYNTH) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK)
 
-LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
-LANE_SDC := $(wildcard constraints/srp_lane/*.sdc)
-# Library scripts that shape the databases; the report and the views have
-# stages of their own
-FLOW_LIB := $(filter-out flow/lib/report_placed.tcl flow/lib/write_abstract.tcl, \
-  $(sort $(wildcard flow/lib/*)))
+LANE_RTL   := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_SDC   := $(wildcard constraints/srp_lane/*.sdc)
+LANE_PLACE := $(addprefix flow/srp_lane/,config.mk setup.tcl floorplan.tcl pdn.tcl)
 
 lane-synth:    $(LANE_STAMPS)/synth.done
 lane-place:    $(LANE_STAMPS)/place.done
+lane-cts:      $(LANE_STAMPS)/cts.done
+lane-grt:      $(LANE_STAMPS)/grt.done
+lane-route:    $(LANE_STAMPS)/route.done
+lane-fill:     $(LANE_STAMPS)/fill.done
+lane-final:    $(LANE_STAMPS)/final.done
 lane-abstract: $(LANE_STAMPS)/abstract.done
 
 # ----------------------------------------------------------------------------
@@ -69,7 +79,7 @@ $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.hash
 # ----------------------------------------------------------------------------
 $(LANE_STAMPS)/place.hash: $(LANE_STAMPS)/synth.done FORCE
 	@$(HASH) $@ "$(DONT_USE_CELLS)" $(LANE_RESULTS)/1_2_yosys.v $(LANE_SDC) \
-	  $(wildcard flow/srp_lane/*) $(FLOW_LIB)
+	  $(LANE_PLACE) $(PLACE_LIB)
 
 $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.hash
 	$(LANE_ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop \
@@ -88,18 +98,73 @@ lane-report:
 	  RUN_LOG_NAME_STEM=3_check_floorplan CHECK_ODB=$(LANE_RESULTS)/3_5_place_dp.odb
 
 # ----------------------------------------------------------------------------
+# Clock tree, with timing repair on the built tree
+# ----------------------------------------------------------------------------
+# Each stage hashes the digest of the stage before it and its own scripts
+$(LANE_STAMPS)/cts.hash: $(LANE_STAMPS)/place.done FORCE
+	@$(HASH) $@ "$(DONT_USE_CELLS)" $(LANE_STAMPS)/place.hash $(LANE_SDC) \
+	  flow/srp_lane/backend.mk flow/srp_lane/clock.tcl $(CLOCK_LIB)
+
+$(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.hash
+	$(LANE_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(LANE_ORFS) $(REPORT) RUN_LOG_NAME_STEM=4_report_stage REPORT_STAGE=4_cts
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Global route, with repair on its parasitics
+# ----------------------------------------------------------------------------
+$(LANE_STAMPS)/grt.hash: $(LANE_STAMPS)/cts.done FORCE
+	@$(HASH) $@ "$(DONT_USE_CELLS)" $(LANE_STAMPS)/cts.hash
+
+$(LANE_STAMPS)/grt.done: $(LANE_STAMPS)/grt.hash
+	$(LANE_ORFS) do-5_1_grt
+	$(LANE_ORFS) $(REPORT) RUN_LOG_NAME_STEM=5_report_stage REPORT_STAGE=5_1_grt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+$(LANE_STAMPS)/route.hash: $(LANE_STAMPS)/grt.done FORCE
+	@$(HASH) $@ "" $(LANE_STAMPS)/grt.hash
+
+$(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.hash
+	$(LANE_ORFS) do-5_2_route
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Filler cells and metal fill
+# ----------------------------------------------------------------------------
+$(LANE_STAMPS)/fill.hash: $(LANE_STAMPS)/route.done FORCE
+	@$(HASH) $@ "" $(LANE_STAMPS)/route.hash
+
+$(LANE_STAMPS)/fill.done: $(LANE_STAMPS)/fill.hash
+	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Final database, extracted timing and GDS
+# ----------------------------------------------------------------------------
+$(LANE_STAMPS)/final.hash: $(LANE_STAMPS)/fill.done FORCE
+	@$(HASH) $@ "" $(LANE_STAMPS)/fill.hash
+
+$(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.hash
+	$(LANE_ORFS) do-6_final.sdc do-6_report do-gds
+	$(LANE_ORFS) $(REPORT) RUN_LOG_NAME_STEM=6_report_stage REPORT_STAGE=6_final
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Abstract: LEF and one Liberty view per corner, each in its own session
 # ----------------------------------------------------------------------------
-$(LANE_STAMPS)/abstract.hash: $(LANE_STAMPS)/place.done FORCE
-	@$(HASH) $@ "" flow/lib/write_abstract.tcl $(LANE_SDC)
+$(LANE_STAMPS)/abstract.hash: $(LANE_STAMPS)/final.done FORCE
+	@$(HASH) $@ "" $(LANE_STAMPS)/final.hash flow/lib/write_abstract.tcl $(LANE_SDC)
 
-$(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.hash $(LANE_STAMPS)/place.done
+$(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.hash
 	$(LANE_ORFS) run CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=3_5_place_dp
+	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=6_final
 	$(LANE_ORFS) run CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=3_5_place_dp
+	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=6_final
 	$(LANE_ORFS) run CORNERS=typ RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_typ ABSTRACT_STAGE=3_5_place_dp
+	  RUN_LOG_NAME_STEM=abstract_typ ABSTRACT_STAGE=6_final
 	touch $@
 
 clean-lane:
@@ -116,11 +181,17 @@ TOP_LOGS    := $(TOP_WORK)/logs/asap7/lashio_srp/base
 TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS)
 TOP_SYNTH    = $(ORFS_SYNTH) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS)
 
-TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
-TOP_SDC := $(wildcard constraints/lashio_srp/*.sdc)
+TOP_RTL   := $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC   := $(wildcard constraints/lashio_srp/*.sdc)
+TOP_PLACE := $(addprefix flow/lashio_srp/,config.mk setup.tcl floorplan.tcl pdn.tcl)
 
 top-synth: $(TOP_STAMPS)/synth.done
 top-place: $(TOP_STAMPS)/place.done
+top-cts:   $(TOP_STAMPS)/cts.done
+top-grt:   $(TOP_STAMPS)/grt.done
+top-route: $(TOP_STAMPS)/route.done
+top-fill:  $(TOP_STAMPS)/fill.done
+top-final: $(TOP_STAMPS)/final.done
 
 # ----------------------------------------------------------------------------
 # Synthesis, with the lane as a black box
@@ -139,7 +210,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/synth.done $(LANE_STAMPS)/abstract.done FORCE
 	@$(HASH) $@ "$(DONT_USE_CELLS)" $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) \
 	  $(LANE_RESULTS)/srp_lane.lef $(LANE_RESULTS)/srp_lane_slow.lib $(LANE_RESULTS)/srp_lane_fast.lib \
-	  $(wildcard flow/lashio_srp/*) $(FLOW_LIB)
+	  $(TOP_PLACE) $(PLACE_LIB)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash
 	$(TOP_ORFS) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop \
@@ -155,8 +226,77 @@ top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=3_check_floorplan CHECK_ODB=$(TOP_RESULTS)/3_5_place_dp.odb
 
+# ----------------------------------------------------------------------------
+# Clock tree, with timing repair on the built tree
+# ----------------------------------------------------------------------------
+$(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done FORCE
+	@$(HASH) $@ "$(DONT_USE_CELLS)" $(TOP_STAMPS)/place.hash $(TOP_SDC) \
+	  flow/lashio_srp/backend.mk flow/lashio_srp/clock.tcl flow/lashio_srp/post_cts.tcl \
+	  $(CLOCK_LIB)
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
+	$(TOP_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(TOP_ORFS) $(REPORT) RUN_LOG_NAME_STEM=4_report_stage REPORT_STAGE=4_cts
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Global route, with repair on its parasitics
+# ----------------------------------------------------------------------------
+$(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.done FORCE
+	@$(HASH) $@ "$(DONT_USE_CELLS)" $(TOP_STAMPS)/cts.hash
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash
+	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) $(REPORT) RUN_LOG_NAME_STEM=5_report_stage REPORT_STAGE=5_1_grt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.done FORCE
+	@$(HASH) $@ "" $(TOP_STAMPS)/grt.hash
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
+	$(TOP_ORFS) do-5_2_route
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Filler cells and metal fill
+# ----------------------------------------------------------------------------
+$(TOP_STAMPS)/fill.hash: $(TOP_STAMPS)/route.done FORCE
+	@$(HASH) $@ "" $(TOP_STAMPS)/route.hash
+
+$(TOP_STAMPS)/fill.done: $(TOP_STAMPS)/fill.hash
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Final database, extracted timing and GDS with the lane layout merged
+# ----------------------------------------------------------------------------
+$(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/fill.done $(LANE_STAMPS)/final.done FORCE
+	@$(HASH) $@ "" $(TOP_STAMPS)/fill.hash $(LANE_RESULTS)/6_final.gds
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
+	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
+	$(TOP_ORFS) $(REPORT) RUN_LOG_NAME_STEM=6_report_stage REPORT_STAGE=6_final
+	touch $@
+
 clean-top:
 	rm -rf $(TOP_WORK)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Both levels to GDS, the project's own checks, then the sign-off command at
+# each level, the lane first, because the top's levels check reads its run
+ifneq ($(wildcard scripts/checks.mk),)
+include scripts/checks.mk
+endif
+
+signoff: lane-final lane-abstract top-final
+	$(MAKE) --no-print-directory own-checks
+	signoff run signoff/srp_lane.toml
+	signoff run signoff/lashio_srp.toml
 
 # ============================================================================
 # Continuous integration

@@ -83,16 +83,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/post_global_place.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/lib/supply_connect.tcl
 
 # ----------------------------------------------------------------------------
-# Clock tree and repair
+# Repair margins
 # ----------------------------------------------------------------------------
-export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/lib/post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
 
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/lib/upper_metal_rc.tcl
+# Clock tree, routing and the final stage
+include $(BLOCK_DIR)/backend.mk

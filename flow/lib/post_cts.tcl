@@ -16,3 +16,12 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Trunk rule
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+::clock::widen_trunks $clock_ports $::env(CLOCK_TRUNK_LAYERS)

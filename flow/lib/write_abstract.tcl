@@ -1,5 +1,5 @@
 # ============================================================================
-# write_abstract.tcl  LEF and one-corner Liberty view of a placed block
+# write_abstract.tcl  LEF and one-corner Liberty view of a routed block
 # ============================================================================
 
 # Run once a corner, with CORNERS naming that corner alone: with several
@@ -9,11 +9,23 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set corner $::env(CORNERS)
-set ::timing_view 1
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
-read_sdc $::env(BLOCK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE)_abstract_$corner.spef
+write_spef $spef
+read_spef $spef
+
+# The view is read from an SDC without a port driver, because
+# write_timing_model would count it into every arc. The propagated tree puts
+# the insertion delay into the clock arcs.
+set ::timing_view 1
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
 
 # The model holds the tree's insertion delay but no source latency
 set_clock_latency -source 0 [all_clocks]

@@ -77,14 +77,13 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/post_global_place.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/lib/supply_connect.tcl
 
 # ----------------------------------------------------------------------------
-# Clock tree and repair
+# Repair margins
 # ----------------------------------------------------------------------------
-export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/lib/post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN = 0
 
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the
 # partition alone, so the lane repairs hold with a margin
 export HOLD_SLACK_MARGIN = 15
+
+# Clock tree, routing and the final stage
+include $(BLOCK_DIR)/backend.mk

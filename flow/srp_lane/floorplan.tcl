@@ -57,13 +57,18 @@ proc find_instance {pattern} {
 # their pins face a shared channel, and the ECMP table faces the SRGB table
 # across the second channel. Columns touch the core edge, so no short rows
 # are left beside them without a tap.
+#
+# Two rows are left between the SRAMs of a column. The lowest data pin of the
+# upper SRAM lies on its bottom edge, and abutted, no wire could reach it
+# without breaking M4 spacing to the obstruction of the SRAM below.
 set x $core_left
 set columns {}
+set stack_gap [expr {2 * $row_height}]
 
 foreach {orientation column} $::design::sram_columns gap $::design::sram_gaps {
   set instances [lmap pattern $column {find_instance $pattern}]
   set width 0.0
-  set height 0.0
+  set height [expr {([llength $instances] - 1) * $stack_gap}]
   foreach inst $instances {
     set width [expr {max($width, double([[$inst getMaster] getWidth]) / $dbu)}]
     set height [expr {$height + double([[$inst getMaster] getHeight]) / $dbu}]
@@ -73,7 +78,7 @@ foreach {orientation column} $::design::sram_columns gap $::design::sram_gaps {
   set y $bottom
   foreach inst $instances {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu}]
+    set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu + $stack_gap}]
   }
   lappend columns [list $x [expr {$x + $width}] $bottom]
   set x [snap_up [expr {$x + $width + $gap}] $core_left $site_width]
