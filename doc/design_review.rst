@@ -84,8 +84,10 @@ plan. A covering test marked *planned* has not run yet.
        The two cache columns face a shared channel of at least 9 um, and
        the third column faces the logic.
      - lane floorplan script and the floorplan check in CI (two 10.8 um
-       channels, run P01); global-route overflow at the channel mouths
-       (planned)
+       channels, run P01); global route of the lane without overflow (runs
+       L02 and L03). Detailed routing showed that stacked SRAMs must not
+       abut, since the upper macro's lowest pin then cannot be reached (L03),
+       and two rows now separate them.
    * - R8
      - Lane edge 16 holds SEC-DED of the ECMP word, a 16 by 3 multiply and a
        6:1 mux, about 1.1 ns at the slow corner against 0.8 ns.

@@ -19,11 +19,15 @@ flops in green and other cells in blue.
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in
-`runs/runs.csv`, with a record of each in `runs/`.
+`runs/runs.csv`, with a record of each in `runs/`. Figures at the top rest
+on the lane's abstract from placement and are estimates. No level has been
+through a full sign-off run, so the design is not signed off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 0.8 ns | lane placed WNS +46.2 ps, top placed WNS -21.1 ps (slow corner, ideal clock) | P01, P02 at 551a513 |
+| Core clock, placed | 0.8 ns | lane WNS +46.2 ps, top WNS -21.1 ps (slow corner, ideal clock) | P01, P02 at 551a513 |
+| Core clock, lane at global route | 0.8 ns, hold 0 | setup WNS +18.6 ps slow, hold WNS +14.3 ps fast, no overflow | L03 at 8df041c |
+| Lane clock tree | -- | 252.7 ps mean insertion, 59.2 ps skew (slow) | L03 |
 | Sustained four-SID workload | 1 result per cycle | 1.0 | bench `test=workload`, 703f46e |
 | Latency, up to four SIDs | at most 24 cycles | 23 | bench `test=workload`, 703f46e |
 | Long lists | 0.5 per cycle, at most 25 cycles | 0.5, 24 | bench `test=long`, 703f46e |
@@ -33,26 +37,44 @@ Each figure names the run that made it. Runs are listed in
 | Lane starting utilization | 52% | 52.0% (53.3% placed) | P01 |
 | Plain top channels | at most 12 um | about 5 um beside the band, 11.6 um central | P02 |
 | Reserved M7 tracks | every third track free | 1,739 of 1,739 blocked, no strap on one | P02 |
+| No unknown control output after reset | none | none (four-state Icarus run) | own checks, 6b88ffc |
+| Scan chains | 21, unbroken | 21 chains shift through, lengths as in the database | own checks on P01, P02 |
+| Flat timing across both levels | no negative slack | setup -21.1 ps, hold -12.9 ps, placed estimate before clock tree | own checks, 6b88ffc (open) |
 | Lane cells | 20,000 planned | 4,762 synthesized | P01 |
 | Top cells, own | 16,000 planned | 14,874 synthesized | P02 |
+| Static IR drop | 0.4% lane, 1.6% top | not measured yet | -- |
 
 ## Status
 
 Closed:
 - Specification (`doc/specification.rst`, `doc/interface.rst`) and the
-  review table (`doc/design_review.rst`).
+  review table (`doc/design_review.rst`), with both cases of the second
+  review of the plan.
 - RTL of both levels at full size, the reference model and the
   self-checking testbench. The sign-off command's `lock`, `design`,
   `bench`, `coverage` and `mutants` checks pass at both levels.
 - Constraints by mode, and both levels through placement on the designed
   floorplan, with placed slow-corner timing within 5% of the period. The
   sign-off command's early constraint check passes at both levels.
+- The project's own checks (`make own-checks`): four-state reset, scan
+  shift through every chain, flat timing, design targets, and the
+  late-change register check. Each is shown failing on a bad input by
+  `make own-checks-selftest`.
 
 Open:
-- Clock tree, routing, GDS, the lane's routed abstracts, the full sign-off
-  run at each level and flat timing across the hierarchy.
-- The late change (adjacency SIDs) and its ECO.
-- The design is not signed off: no level has a full sign-off run yet.
+- Detailed routing of the lane: it met timing at global route, and the
+  last detailed route stopped at three M4 spacing markers caused by
+  abutted SRAMs (L03). The floorplan now keeps two rows between stacked
+  SRAMs, and that run has not finished.
+- The top's clock tree and routing, GDS of both levels, the lane's routed
+  abstracts, the full sign-off run at each level, IR drop, and flat timing
+  with extracted parasitics. `signoff/pending` lists the flat-timing miss
+  of the placed estimate.
+- The late change: the RTL, model and bench patches, the netlist patch
+  script and the sign-off configuration of the change are in `eco/`,
+  `flow/srp_lane/eco.tcl` and `signoff/srp_lane_eco.toml`
+  (`doc/eco_note.rst`). It has not been rehearsed on a routed lane.
+- RTL freeze is not declared.
 
 ## Building and testing
 
@@ -62,12 +84,15 @@ Verilator, Icarus Verilog and KLayout. Only `signoff` says whether the
 design is signed off.
 
 The test command is `make ci` (run by `.ci/run`). It places the lane,
-synthesizes the top, runs the sign-off command's function checks at both
-levels and its early constraint check on the placed lane and the
+synthesizes the top, checks that the late change's inputs are registers,
+runs the sign-off command's function checks (with coverage and mutants)
+at both levels and its early constraint check on the placed lane and the
 synthesized top, and holds the placed lane to the floorplan.
 
-Other targets: `make lane-synth lane-place lane-abstract top-synth
-top-place`. Results go to `build/`, which every target can rebuild from
+Other targets: `make lane-synth lane-place lane-cts lane-grt lane-route
+lane-final lane-abstract`, the same with `top-`, `make own-checks`, and
+`make signoff`, which rebuilds every level to GDS and runs the sign-off
+command and the own checks. Results go to `build/`, which every target can rebuild from
 the committed files. `NUM_CORES` sets the thread count (default 8).
 
 ## Layout of the repository
