@@ -87,7 +87,8 @@ plan. A covering test marked *planned* has not run yet.
        channels, run P01); global route of the lane without overflow (runs
        L02 and L03). Detailed routing showed that stacked SRAMs must not
        abut, since the upper macro's lowest pin then cannot be reached (L03),
-       and two rows now separate them.
+       and two rows now separate them; the lane then routed with no
+       marker (L04).
    * - R8
      - Lane edge 16 holds SEC-DED of the ECMP word, a 16 by 3 multiply and a
        6:1 mux, about 1.1 ns at the slow corner against 0.8 ns.

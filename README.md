@@ -14,7 +14,8 @@ table, and is placed four times.
 
 The picture shows the placed top (run P02): the four lanes in the corners,
 the policy SRAMs at the north of the band, the list SRAMs at the south,
-flops in green and other cells in blue.
+flops in green and other cells in blue. The routed lane (run L04) is in
+`doc/images/srp_lane_routed.png`.
 
 ## Targets and results
 
@@ -27,7 +28,8 @@ through a full sign-off run, so the design is not signed off.
 |---|---|---|---|
 | Core clock, placed | 0.8 ns | lane WNS +46.2 ps, top WNS -21.1 ps (slow corner, ideal clock) | P01, P02 at 551a513 |
 | Core clock, lane at global route | 0.8 ns, hold 0 | setup WNS +18.6 ps slow, hold WNS +14.3 ps fast, no overflow | L03 at 8df041c |
-| Lane clock tree | -- | 252.7 ps mean insertion, 59.2 ps skew (slow) | L03 |
+| Core clock, lane routed | 0.8 ns, hold 0 | setup WNS +59.4 ps slow, hold WNS +11.6 ps fast, 0 router markers | L04 at 84a0272 |
+| Lane clock tree | -- | 236.3 ps mean insertion, 30.7 ps skew (slow) | L04 |
 | Sustained four-SID workload | 1 result per cycle | 1.0 | bench `test=workload`, 703f46e |
 | Latency, up to four SIDs | at most 24 cycles | 23 | bench `test=workload`, 703f46e |
 | Long lists | 0.5 per cycle, at most 25 cycles | 0.5, 24 | bench `test=long`, 703f46e |
@@ -62,19 +64,18 @@ Closed:
   `make own-checks-selftest`.
 
 Open:
-- Detailed routing of the lane: it met timing at global route, and the
-  last detailed route stopped at three M4 spacing markers caused by
-  abutted SRAMs (L03). The floorplan now keeps two rows between stacked
-  SRAMs, and that run has not finished.
-- The top's clock tree and routing, GDS of both levels, the lane's routed
-  abstracts, the full sign-off run at each level, IR drop, and flat timing
-  with extracted parasitics. `signoff/pending` lists the flat-timing miss
+- The routed lane (L04, GDS written) has not been through the sign-off
+  command yet.
+- The top's clock tree and routing and its GDS, the top placed again with
+  the routed lane's views, the full sign-off run at each level, IR drop,
+  and flat timing with extracted parasitics. `signoff/pending` lists the flat-timing miss
   of the placed estimate.
 - The late change: the RTL, model and bench patches, the netlist patch
   script and the sign-off configuration of the change are in `eco/`,
   `flow/srp_lane/eco.tcl` and `signoff/srp_lane_eco.toml`
   (`doc/eco_note.rst`). It has not been rehearsed on a routed lane.
-- RTL freeze is not declared.
+- RTL freeze is not declared, and `make signoff` does not yet run the
+  late change.
 
 ## Building and testing
 
