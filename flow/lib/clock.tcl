@@ -68,14 +68,16 @@ proc ::clock::driver_of {net} {
   return "NULL"
 }
 
-# A buffer next to a macro's clock pin, between it and its present net
+# A buffer next to a macro's clock pin, between it and its present net. The
+# names take the macro's without its dots: Yosys refuses a cell and a wire of
+# one name, and the SPEF reader loses coupling nodes of a dotted net name.
 proc ::clock::insert_driver {pin index} {
   set block [ord::get_db_block]
   set inst [$pin getInst]
   set master [[ord::get_db] findMaster $::clock::macro_buffer]
-  set name "[$inst getName]_clock_$index"
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set name [string map {. _ / _ [ _ ] _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $master "${name}_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "${name}_clock_$index"]
   $net setSigType CLOCK
   set source [$pin getNet]
   $pin disconnect
