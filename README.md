@@ -30,6 +30,7 @@ through a full sign-off run, so the design is not signed off.
 | Core clock, lane at global route | 0.8 ns, hold 0 | setup WNS +18.6 ps slow, hold WNS +14.3 ps fast, no overflow | L03 at 8df041c |
 | Core clock, lane routed | 0.8 ns, hold 0 | setup WNS +59.4 ps slow, hold WNS +11.6 ps fast, 0 router markers | L04 at 84a0272 |
 | Lane clock tree | -- | 236.3 ps mean insertion, 30.7 ps skew (slow) | L04 |
+| Lane sign-off slack | no negative slack, every mode and corner | pass (36 of 36 items) | S01 on L04 |
 | Sustained four-SID workload | 1 result per cycle | 1.0 | bench `test=workload`, 703f46e |
 | Latency, up to four SIDs | at most 24 cycles | 23 | bench `test=workload`, 703f46e |
 | Long lists | 0.5 per cycle, at most 25 cycles | 0.5, 24 | bench `test=long`, 703f46e |
@@ -64,8 +65,12 @@ Closed:
   `make own-checks-selftest`.
 
 Open:
-- The routed lane (L04, GDS written) has not been through the sign-off
-  command yet.
+- The routed lane (L04, GDS written) went through its first sign-off run
+  (S01): slack in both modes at every corner, clocks, routing, LVS,
+  electrical, grid, macros and the constraint checks pass. The checks that
+  read the final netlist could not run, because each SRAM clock buffer
+  shared its name with its net. The clock hook is fixed and the lane has
+  not been run again. Each miss stands in `signoff/pending`.
 - The top's clock tree and routing and its GDS, the top placed again with
   the routed lane's views, the full sign-off run at each level, IR drop,
   and flat timing with extracted parasitics. `signoff/pending` lists the flat-timing miss
