@@ -36,6 +36,12 @@ proc ::scan::driver {net} {
   return {}
 }
 
+# A name for a new cell or net, without the brackets and dots that the
+# sign-off parasitics and power readers take for bus or hierarchy marks
+proc ::scan::plain_name {name} {
+  return [string map {[ _ ] {} . _} $name]
+}
+
 proc ::scan::is_buffer {inst} {
   return [string match {BUF*} [[$inst getMaster] getName]]
 }
@@ -175,8 +181,9 @@ proc ::scan::connect_output {port_name net} {
   $reader disconnect
   if {$reader eq $port} {
     set master [[ord::get_db] findMaster $::scan::port_buffer]
-    set buffer [odb::dbInst_create $block $master "${port_name}_scan_buffer"]
-    set port_net [odb::dbNet_create $block "${port_name}_scan"]
+    set name [::scan::plain_name $port_name]
+    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+    set port_net [odb::dbNet_create $block "${name}_port"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     $port connect $port_net
@@ -234,7 +241,7 @@ proc ::scan::stitch_chains {} {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
-          set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+          set previous [odb::dbNet_create $block "[::scan::plain_name [$inst getName]]_scan"]
           [$inst findITerm QN] connect $previous
         }
       }
