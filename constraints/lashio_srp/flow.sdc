@@ -13,3 +13,9 @@ unset_case_analysis [get_ports scan_mode]
 # into the scan flops and clock gates are never timed there. Left free, they
 # read as setup misses at every clock gate and hold up the resizer.
 set_false_path -setup -from [get_ports {scan_en scan_mode}]
+
+# rst_n and reg_rst_n reach the registers straight only through the test-mode
+# bypass, which sign-off bounds by the shift period. With scan_mode free the
+# flow would time that bypass against one core period, so it takes the shift
+# bound. In functional operation both ports end at a synchronizer's first stage.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n reg_rst_n}]

@@ -16,10 +16,12 @@ set_wire_rc -clock -layer M5
 # The lane clock pins are cut before the tree instead. Afterwards a BUFx12 at
 # the clock port drives a branch to the lanes, and a chain of buffers at each
 # lane pin is lengthened until the lane's registers, behind the insertion
-# delay in its Liberty view, meet the mean of the top's registers.
+# delay in its Liberty view, meet the mean of the top's registers. Where the
+# lanes come out late, the top's tree is delayed at its root instead.
 namespace eval ::lanes {
   variable master      srp_lane
   variable root_buffer BUFx12_ASAP7_75t_L
+  variable delay_limit 12
   variable detached    {}
 }
 
@@ -98,6 +100,7 @@ proc ::lanes::attach {library} {
   }
 
   # Chain at each lane pin
+  set lane_times {}
   foreach entry $detached {
     lassign $entry inst root_name
     set pin [$inst findITerm clk]
@@ -115,7 +118,76 @@ proc ::lanes::attach {library} {
     }
     utl::info FLW 938 [format "%s: clock pin at %.1f ps through %d buffers, its registers at %.1f ps, the top's at %.1f ps" \
       [$inst getName] $time $length [expr {$time + $internal}] [dict get $means $root_name]]
+    dict lappend lane_times $root_name [expr {$time + $internal}]
   }
+
+  # Where even one buffer leaves the lanes' registers behind the top's, the
+  # top's own tree is delayed at its root until the two meet
+  dict for {root_name times} $lane_times {
+    set lane_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set top_mean [dict get $means $root_name]
+    set net [$block findNet $root_name]
+    set length 0
+    while {$top_mean < $lane_mean - $::clock::early_window && $length < $::lanes::delay_limit} {
+      set net [::lanes::delay_root $net [dict get $branches $root_name] $root_name $length]
+      incr length
+      estimate_parasitics -placement
+      set top_mean [::lanes::register_mean $root_name]
+    }
+    utl::info FLW 939 [format "%s: %d buffers at the root of the top's tree, its registers at %.1f ps, the lanes' at %.1f ps" \
+      $root_name $length $top_mean $lane_mean]
+  }
+}
+
+proc ::lanes::register_mean {clock} {
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    if {[dict exists $corners slow]} {
+      lappend values [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A buffer between a clock net and every load on it but the lane branch,
+# placed at the net's driver. Returns the net that now feeds those loads.
+proc ::lanes::delay_root {net branch root_name index} {
+  variable root_buffer
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $root_buffer]
+  set name "${root_name}_root_delay_$index"
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set delayed [odb::dbNet_create $block $name]
+  $delayed setSigType CLOCK
+
+  set branch_driver [::clock::driver_of $branch]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne [$branch_driver getInst]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+
+  set driver [::clock::driver_of $net]
+  if {$driver eq "NULL"} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  } else {
+    lassign [[$driver getInst] getLocation] x y
+  }
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $delayed
 }
 
 ::lanes::detach
