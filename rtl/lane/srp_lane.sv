@@ -338,17 +338,27 @@ module srp_lane #(
   // Assertions
   // ==========================================================================
 
+  // The checks start at the first reset, because the state before it is
+  // undefined. The flag has no load in synthesis.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!lane_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Writes must arrive at least 9 cycles apart, because the write register
   // still feeds the SRGB write eight cycles after it is loaded
   always @(posedge clk) begin
-    if (lane_rst_n) begin
+    if (checks_armed && lane_rst_n) begin
       assert (!(write_load && (write_marker != '0)));
     end
   end
 
   // No SRAM sees a write and a lookup read in one cycle
   always @(posedge clk) begin
-    if (lane_rst_n) begin
+    if (checks_armed && lane_rst_n) begin
       assert (!(command_lookup && (cache_write != '0)));
       assert (!(ecmp_read && ecmp_write));
       assert (!(srgb_read && srgb_write));

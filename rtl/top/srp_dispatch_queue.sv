@@ -77,9 +77,18 @@ module srp_dispatch_queue (
     end
   end
 
-  // Overflow check
+  // Overflow check, from the first reset on, because the count is undefined
+  // before it. The flag has no load in synthesis.
+  logic check_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_armed && rst_n) begin
       assert (!(enqueue && !dequeue && (count == 4'(DEPTH))));
     end
   end
