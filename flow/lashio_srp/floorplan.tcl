@@ -161,21 +161,23 @@ proc place_pin_row {names edge layers low high} {
     }
   }
   set slots [lsort -real -index 0 $slots]
-  set spare [expr {[llength $slots] - [llength $names]}]
-  if {$spare < 0} {
-    utl::error FLW 943 "[llength $names] pins do not fit on $edge between $low and $high um"
+  set count [llength $names]
+  if {[llength $slots] < $count} {
+    utl::error FLW 943 "$count pins do not fit on $edge between $low and $high um"
   }
-  set slots [lrange $slots [expr {$spare / 2}] end]
 
-  foreach name $names slot $slots {
-    if {$name eq ""} {
-      break
-    }
+  # Pins spread evenly over the slots, so that no part of the span is packed
+  # tighter than the rest
+  set index 0
+  foreach name $names {
+    set slot [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]]
+    incr index
     lassign $slot position layer_name
+    set width [expr {double([[$::tech findLayer $layer_name] getWidth]) / $::dbu}]
     switch $edge {
-      west  { set location [list $::die_left $position];   set size {0.120 0.032} }
-      east  { set location [list $::die_right $position];  set size {0.120 0.032} }
-      south { set location [list $position $::die_bottom]; set size {0.032 0.120} }
+      west  { set location [list $::die_left $position];   set size [list 0.120 $width] }
+      east  { set location [list $::die_right $position];  set size [list 0.120 $width] }
+      south { set location [list $position $::die_bottom]; set size [list $width 0.120] }
     }
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size \
       -force_to_die_boundary
@@ -183,11 +185,13 @@ proc place_pin_row {names edge layers low high} {
 }
 
 # Requests enter the west channel at mid-height and results leave the east
-# one. The 201 result pins need every M6 track of the 12 um channel.
+# one. The 201 result pins take every third track of M2, M4 and M6 in the
+# 12 um channel. With every second track of M4 and M6 alone, the first
+# detailed route left 1,100 spacing and via markers at the pins.
 set request_ports [ports_matching {req_valid req_data* req_ready}]
 set result_ports  [ports_matching {res_valid res_data*}]
-place_pin_row $request_ports west {M4 2 M6 2} [expr {$middle_low + 0.5}] [expr {$middle_high - 0.5}]
-place_pin_row $result_ports  east {M4 2 M6 1} [expr {$middle_low + 0.5}] [expr {$middle_high - 0.5}]
+place_pin_row $request_ports west {M4 3 M6 3} [expr {$middle_low + 0.5}] [expr {$middle_high - 0.5}]
+place_pin_row $result_ports  east {M2 3 M4 3 M6 3} [expr {$middle_low + 0.5}] [expr {$middle_high - 0.5}]
 
 # Clocks, resets, scan and the register port share the band's south edge
 # beside the list SRAMs
@@ -195,7 +199,17 @@ set south_ports [ports_matching {
   clk rst_n scan_en scan_mode scan_in* scan_out*
   reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*
 }]
-place_pin_row $south_ports south {M5 2} [expr {$list_right + 1.0}] [expr {$band_right - 1.0}]
+place_pin_row $south_ports south {M3 3 M5 3} [expr {$list_right + 1.0}] [expr {$band_right - 1.0}]
+
+# Cells keep 2 um off the pin spans, which leaves the wires from the pins
+# room to change layer before they meet the first cells
+set pin_keepout 2.0
+odb::dbBlockage_create $block [$core xMin] [expr {round($middle_low * $dbu)}] \
+  [expr {[$core xMin] + round($pin_keepout * $dbu)}] [expr {round($middle_high * $dbu)}]
+odb::dbBlockage_create $block [expr {[$core xMax] - round($pin_keepout * $dbu)}] \
+  [expr {round($middle_low * $dbu)}] [$core xMax] [expr {round($middle_high * $dbu)}]
+odb::dbBlockage_create $block [expr {round(($list_right + 1.0) * $dbu)}] [$core yMin] \
+  [expr {round(($band_right - 1.0) * $dbu)}] [expr {[$core yMin] + round($pin_keepout * $dbu)}]
 
 set unplaced [expr {[llength [$block getBTerms]] - [llength $request_ports] - [llength $result_ports] - [llength $south_ports]}]
 if {$unplaced} {
