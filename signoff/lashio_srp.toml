@@ -1,7 +1,7 @@
 # ============================================================================
 # lashio_srp.toml  Sign-off configuration of the lashio_srp top level
 # ============================================================================
-include = "signoff/lashio_srp.limits.toml"
+include = ["signoff/lashio_srp.limits.toml", "signoff/lashio_srp.bumps.toml"]
 design = "designs/lashio_srp.json"
 
 [files]
