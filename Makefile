@@ -26,7 +26,7 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
 .PHONY: all lane-synth lane-place lane-cts lane-grt lane-route lane-fill lane-final
-.PHONY: lane-abstract top-synth top-place top-cts top-grt top-route top-fill top-final
+.PHONY: lane-abstract top-synth top-place top-cts top-grt top-route top-fill top-final bumps
 .PHONY: lane-report top-report clean-lane clean-top signoff ci-flow ci FORCE
 
 all: top-final
@@ -281,22 +281,38 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) $(REPORT) RUN_LOG_NAME_STEM=6_report_stage REPORT_STAGE=6_final
 	touch $@
 
+# Bump feed points for the drop analysis, from the plan that the power grid
+# script writes
+bumps: $(TOP_STAMPS)/place.done
+	python3 scripts/bump_sources.py $(TOP_RESULTS)/bump_feeds.txt signoff/lashio_srp.bumps.toml
+
 clean-top:
 	rm -rf $(TOP_WORK)
+
+# ============================================================================
+# Adjacency label ECO on the routed lane
+# ============================================================================
+include eco/eco.mk
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 # Both levels to GDS, the project's own checks, then the sign-off command at
-# each level, the lane first, because the top's levels check reads its run
+# each level, the lane first, because the top's levels check reads its run.
+# The ECO follows on the routed lane, with its own configuration. Every step
+# runs even when an earlier one fails, and the target fails if any did.
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
 
-signoff: lane-final lane-abstract top-final
-	$(MAKE) --no-print-directory own-checks
-	signoff run signoff/srp_lane.toml
-	signoff run signoff/lashio_srp.toml
+signoff: lane-final lane-abstract top-final bumps
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/srp_lane.toml || status=1; \
+	signoff run signoff/lashio_srp.toml || status=1; \
+	$(MAKE) --no-print-directory eco-gds || status=1; \
+	signoff run signoff/srp_lane_eco.toml --out $(BUILD_DIR)/signoff/srp_lane_eco || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

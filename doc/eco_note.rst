@@ -107,8 +107,9 @@ metal only. Four AO22, four AO21 and two OR2 spares remain.
 4. Database flow
 ================
 
-The change is made by the targets of ``eco/eco.mk``, with at most three
-threads. They are listed in the following table.
+The change is made by the targets of ``eco/eco.mk``, which the root
+Makefile includes. ``ECO_CORES`` sets their thread count (3 by default).
+They are listed in the following table.
 
 ================  ============================================================
 Target            Action
@@ -117,7 +118,8 @@ Target            Action
 ``eco-synth``     Synthesizes the patched lane with the frozen flow settings.
 ``eco-apply``     Copies the lane database to ``build/eco/start.odb`` and runs
                   the ECO script on it.
-``eco-gds``       Writes the GDS of the changed lane from its DEF.
+``eco-gds``       Writes the GDS of the changed lane from its DEF (also ``eco``).
+``eco-signoff``   Runs the sign-off checks that judge the change.
 ``clean-eco``     Removes ``build/eco``.
 ================  ============================================================
 
@@ -125,12 +127,33 @@ The start database is the routed lane (``6_final.odb``, else
 ``5_route.odb``), and ``ECO_START`` can name another one. The ECO script
 (``flow/srp_lane/eco.tcl``) finds the patch points, checks the structure
 around them, releases each spare input it needs from its tie net and
-rewires the spares. On a routed database it removes the wires of the
-touched nets, routes them again with incremental global routing and
-detailed routing, and checks antennas. It reports the setup slack of the
-changed output bits before and after the change and writes
-``6_final.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.sdc`` under
-``build/eco/flow``.
+rewires the spares. On a routed database it removes the wires of the 105
+touched nets, gives them new guides by incremental global routing, runs the
+detailed router and checks antennas. It writes ``6_final.odb``,
+``6_final.def``, ``6_final.v`` and ``6_final.sdc`` under ``build/eco/flow``.
+
+The detailed router reads the whole lane. It keeps the wires of every
+untouched signal net except a few neighbors of the patch, but writes the
+clock nets again, mostly without the tapers of their non-default rule. The
+clock tree cells and sinks do not change. Holding the other nets as special
+wiring kept them exactly, but left corner-spacing errors against the held
+shapes, so every net stays regular.
+
+The script reports the setup slack of the changed output bits before and
+after the change, on placement parasitics at the slow corner with the clock
+tree propagated. The figures on the routed lane are listed in the following
+table.
+
+================  ==========  ==========
+Output bits       Before      After
+================  ==========  ==========
+label, 35:16      154.7 ps    44.3 ps
+next hop, 15:0    152.1 ps    84.1 ps
+status, 41:39     211.0 ps    130.5 ps
+================  ==========  ==========
+
+The label bits lose most, because the AO22 stands after the adder and the
+spare inverters load the index registers with a wire to the spare group.
 
 5. Sign-off
 ===========

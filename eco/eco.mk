@@ -57,7 +57,10 @@ $(ECO_STAMPS)/source.done: $(ECO_STAMPS)/source.hash
 # ----------------------------------------------------------------------------
 # Synthesis of the patched lane, with the frozen settings
 # ----------------------------------------------------------------------------
-$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/source.done
+$(ECO_STAMPS)/synth.hash: $(ECO_STAMPS)/source.done FORCE
+	@$(HASH) $@ "$(SYNTH_DONT_USE)" $(ECO_LANE_RTL) $(LANE_SDC) flow/srp_lane/config.mk
+
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
 	$(ECO_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' WORK_HOME=$(ECO_SYNTH_WORK) \
 	  LANE_RTL='$(ECO_LANE_RTL)' do-yosys-canonicalize do-yosys
 	touch $@
@@ -65,7 +68,11 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/source.done
 # ----------------------------------------------------------------------------
 # Rewiring of the spares on the lane database
 # ----------------------------------------------------------------------------
-$(ECO_STAMPS)/apply.done: $(ECO_STAMPS)/synth.done $(ECO_START) flow/srp_lane/eco.tcl
+# Redone when the start database or the script changes in content
+$(ECO_STAMPS)/apply.hash: $(ECO_STAMPS)/synth.done FORCE
+	@$(HASH) $@ "$(DONT_USE_CELLS)" $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(ECO_START) flow/srp_lane/eco.tcl
+
+$(ECO_STAMPS)/apply.done: $(ECO_STAMPS)/apply.hash
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_FLOW_WORK)/reports/asap7/srp_lane/base
 	cp $(ECO_START) $(ECO_WORK)/start.odb
 	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' WORK_HOME=$(ECO_FLOW_WORK) \
@@ -86,7 +93,7 @@ $(ECO_STAMPS)/gds.done: $(ECO_STAMPS)/apply.done
 # Sign-off checks that judge the change
 # ----------------------------------------------------------------------------
 eco-signoff: $(ECO_STAMPS)/gds.done
-	signoff run signoff/srp_lane_eco.toml --only lock,design,bench,frozen,equiv,rtl \
+	signoff run signoff/srp_lane_eco.toml -j $(ECO_CORES) --only lock,design,bench,frozen,equiv,rtl \
 	  --out $(ECO_WORK)/signoff
 
 clean-eco:
