@@ -228,9 +228,11 @@ and the flow blocks those tracks, power straps included.
 8. Power grid
 =============
 
-The lane grid has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, and
-its supply pins on M6. The SRAM supply pins on M4 are reached by the M5
-straps that run over each macro.
+The lane grid has M1 and M2 rails, M5 straps on a 2.7 um pitch, M6 straps
+on a 5.4 um pitch, and its supply pins on M6. The SRAM supply pins on M4
+are reached by the M5 straps that run over each macro. The M5 pitch is
+half the M6 pitch because at 5.4 um the cells beside the SRAM clock
+buffers and in the SRAM pin channels dropped 0.8%, twice the lane's share.
 
 The top grid repeats the rails and the M5 and M6 straps in the band, adds
 single-track M7 straps on free tracks (one VDD and one VSS strap after a
