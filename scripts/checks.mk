@@ -12,10 +12,10 @@ CHECK_DIR      := $(CHECK_BUILD)/checks
 CHECK_VIEWS    := $(CHECK_DIR)/views
 CHECK_RUN      := $(CHECK_ROOT)/scripts/run_check.sh
 
-CHECKS := check-reset-x check-scan-lane check-scan-top \
+CHECKS := check-reset-x check-scan-lane check-scan-top check-scan-reset-synth check-scan-reset-final \
   check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast \
   check-targets
-CHECK_SELFTESTS := selftest-reset-x selftest-scan selftest-flat selftest-targets
+CHECK_SELFTESTS := selftest-reset-x selftest-scan selftest-scan-reset selftest-flat selftest-targets
 
 .PHONY: own-checks own-checks-selftest check-views $(CHECKS) $(CHECK_SELFTESTS)
 
@@ -100,6 +100,7 @@ own-checks:
 	$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -k -j $(CHECK_THREADS) $(CHECKS) || status=1; \
 	echo; echo "Own checks"; \
 	for entry in reset/four_state_reset scan/srp_lane:scan_shift_srp_lane scan/lashio_srp:scan_shift_lashio_srp \
+	    scan_reset/synth:scan_reset_synth scan_reset/final:scan_reset_final \
 	    flat/func_slow:flat_timing_func_slow flat/func_fast:flat_timing_func_fast \
 	    flat/shift_slow:flat_timing_shift_slow flat/shift_fast:flat_timing_shift_fast \
 	    targets/design_targets; do \
@@ -135,6 +136,27 @@ check-scan-top: check-views $(CHECK_DIR)/cells/asap7_cells.v
 	  --chains $(CHECK_VIEWS)/lashio_srp.chains --block-netlist $(CHECK_VIEWS)/srp_lane.v \
 	  --block-chains $(CHECK_VIEWS)/srp_lane.chains --models $(CHECK_SCAN_MODELS) \
 	  --work $(CHECK_DIR)/scan/lashio_srp
+
+# ----------------------------------------------------------------------------
+# Test-mode reset bypass on the netlists
+# ----------------------------------------------------------------------------
+# The synthesized top runs with the lanes' RTL, the final top with the
+# lanes' final netlist
+CHECK_LANE_RTL   := $(filter rtl/common/% rtl/lane/%,$(CHECK_RTL))
+CHECK_TOP_SYNTH  := $(CHECK_TOP_BASE)/1_2_yosys.v
+check_scan_reset  = iverilog -g2012 -o $(CHECK_DIR)/scan_reset/$(1).vvp -s scan_reset_bench \
+  scripts/scan_reset_bench.sv $(2) $(CHECK_DIR)/cells/asap7_cells.v $(CHECK_RTL_MODELS) \
+  && vvp -n $(CHECK_DIR)/scan_reset/$(1).vvp +name=scan_reset_$(1)
+
+check-scan-reset-synth: $(CHECK_DIR)/cells/asap7_cells.v
+	@mkdir -p $(CHECK_DIR)/scan_reset
+	cd $(CHECK_ROOT) && $(CHECK_RUN) scan_reset_synth 600 $(CHECK_DIR)/scan_reset/synth.log \
+	  sh -c "$(call check_scan_reset,synth,$(CHECK_TOP_SYNTH) $(CHECK_LANE_RTL))"
+
+check-scan-reset-final: check-views $(CHECK_DIR)/cells/asap7_cells.v
+	@mkdir -p $(CHECK_DIR)/scan_reset
+	cd $(CHECK_ROOT) && $(CHECK_RUN) scan_reset_final 600 $(CHECK_DIR)/scan_reset/final.log \
+	  sh -c "$(call check_scan_reset,final,$(CHECK_VIEWS)/lashio_srp.v $(CHECK_VIEWS)/srp_lane.v)"
 
 # ----------------------------------------------------------------------------
 # Flat timing, one mode and corner a session
@@ -185,6 +207,17 @@ selftest-scan: $(CHECK_VIEWS)/srp_lane.chains $(CHECK_DIR)/cells/asap7_cells.v
 	$(CHECK_RUN) --expect-fail scan_shift_selftest 1800 $(CHECK_DIR)/selftest/scan_shift.log \
 	  python3 $(CHECK_ROOT)/scripts/scan_shift.py --netlist $(CHECK_DIR)/selftest/srp_lane.v \
 	  --chains $(CHECK_VIEWS)/srp_lane.chains --models $(CHECK_SCAN_MODELS) --work $(CHECK_DIR)/selftest/scan
+
+# The test-mode input of the synthesized top is cut from every cell pin A
+CHECK_BAD_SYNTH := $(CHECK_DIR)/selftest/lashio_srp_no_bypass.v
+
+selftest-scan-reset: $(CHECK_DIR)/cells/asap7_cells.v
+	@mkdir -p $(CHECK_DIR)/selftest $(CHECK_DIR)/scan_reset
+	sed 's/\.A(scan_mode)/.A(1'"'"'b0)/' $(CHECK_TOP_SYNTH) >$(CHECK_BAD_SYNTH)
+	! cmp -s $(CHECK_TOP_SYNTH) $(CHECK_BAD_SYNTH)
+	cd $(CHECK_ROOT) && $(CHECK_RUN) --expect-fail scan_reset_selftest 600 \
+	  $(CHECK_DIR)/selftest/scan_reset.log \
+	  sh -c "$(call check_scan_reset,selftest,$(CHECK_BAD_SYNTH) $(CHECK_LANE_RTL))"
 
 selftest-flat: check-views
 	$(CHECK_RUN) --expect-fail flat_timing_selftest 1800 $(CHECK_DIR)/selftest/flat_timing.log \
