@@ -55,7 +55,16 @@ The clock pin carries the insertion delay as clock tree paths (min / max
 190.7 / 240.9 ps slow, 114.9 / 144.6 ps fast), and ``out_valid`` reads
 351.5 ps slow and 197.5 ps fast from the clock pin at the smallest load.
 
-Reading the extracted SPEF back warns (STA-1652) about coupling nodes of the
-SRAM clock chain nets, whose names hold the SRAM's dotted instance name.
-Those coupling capacitances are dropped in the flow's own reports. The
-shift mode was not timed here.
+Reading the extracted SPEF back warned (STA-1652) about 110 coupling nodes
+of the SRAM clock chain nets, and the sign-off run stopped its netlist checks
+(rtl, structure, crossings) at the first of them:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\g_way0.u_cache_way0.u_macro_clock_0' because a
+   signal with the same name was already created
+
+Each chain buffer had the same name as the net it drives, and both held the
+SRAM's dotted instance name. The buffers and nets now take distinct names
+without dots (``<macro>_clock_buffer_N`` and ``<macro>_clock_N``), and the
+partition was run again from the clock tree as L05.

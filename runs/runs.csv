@@ -5,3 +5,18 @@ L01,srp_lane,8df041c,4_1_cts,,,-186.1,,,,hold repair stopped at RSZ-0060 with 14
 L02,srp_lane,8df041c,5_2_route,22.1,0.0,15.0,0,72,10994.9,GRT clean and met; detailed route stuck at 72 markers after 45 min on double-width trunks (rect-only notches on M4 and M5); stopped
 L03,srp_lane,8df041c,5_2_route,18.6,0.0,14.3,0,3,10994.9,trunk rule on M6 only; converged in 11 min to 3 M4 spacing markers at abutted SRAM pairs; stopped
 L04,srp_lane,84a0272,6_final,59.4,0.0,11.6,0,0,10994.9,two rows between stacked SRAMs; detailed route converged to 0 markers in 9.7 min; GDS written; final report with extracted parasitics; utilization 54.6%
+L05,srp_lane,51e5dfb,6_final,59.4,0.0,11.6,0,0,10994.9,clock chain buffers and nets renamed after sign-off's netlist reader refused a cell and a wire of one name; figures as L04
+L06,srp_lane,51e5dfb,6_final,59.4,0.0,11.6,0,0,10994.9,scan naming of ca41126 in the working tree; scan port buffers and nets named without brackets after S02; placed and routed again; figures as L05
+S02,srp_lane,51e5dfb,signoff,58.7,0.0,10.4,0,0,10994.9,sign-off on L05: netlist checks pass; parasitics power and ir open at the bracketed scan_out buffer names
+S03,srp_lane,51e5dfb,signoff,58.7,0.0,10.4,0,0,10994.9,scan naming of ca41126 in the working tree; sign-off on L06: 24 checks passed; ir 0.76% VDD and 0.82% VSS against 0.4%; record open; power 44.2 mW
+L07,srp_lane,ca41126,6_final,51.7,0.0,10.8,0,0,10994.9,M5 straps at 2.7 um; placed and routed again; skew 68.0 ps at SS
+S04,srp_lane,ca41126,signoff,51.7,0.0,11.1,0,0,10994.9,sign-off on L07: every judged check passes; ir 0.35%; only the record row and a stale pending row failed
+S05,srp_lane,ca41126,signoff,51.7,0.0,11.1,0,0,10994.9,sign-off on L07 with --record: SIGNOFF PASS; 19 figures in runs/signoff.csv
+T01,lashio_srp,f833692,4_1_cts,-263.5,,-745.3,,,,scratch tree trials: lanes on the macro tree gave 1.2 ns insertion; lanes cut and rejoined by their own branch with five root delay buffers meet the top within 10 ps
+T02,lashio_srp,f833692,5_1_grt,0.2,0.0,15.0,0,,73085.0,trial on L06 lanes: GRT clean and met; detailed route stopped at 3420 markers in its second iteration to free cores
+T03,lashio_srp,f833692,5_2_route,-7.6,-25.0,15.0,0,1387,73085.0,on L07 lanes; WNS and hold from global route; detailed route stopped in its fifth iteration; 2191 of 2633 first-iteration markers at the three pin spans
+S06,lashio_srp,f833692,signoff,,,,,,73085.0,first full top sign-off on T03 without a final database: bench coverage mutants size goals pass; gatesim fails on lane assertions before reset and on the scan run
+L08,srp_lane,97064ed,6_final,35.9,0.0,9.6,0,0,10994.9,assertions armed at the first reset; synthesized and placed again; detailed route 2110 281 162 1 0 markers; skew 50.8 ps at SS
+S07,srp_lane,97064ed,signoff,32.7,0.0,9.6,0,0,10994.9,sign-off on L08 with --record: SIGNOFF PASS; ir 0.35%; power 44.2 mW; 19 figures in runs/signoff.csv
+E01,srp_lane-eco,51e5dfb,eco_route,44.3,,,,0,10994.9,rehearsal on the lane of L05 and L06 (start MD5 d3f7cdfc); 48 spares; setup from placement parasitics on the label bits; frozen equiv rtl bench routing drc lvs pass
+E02,srp_lane-eco,97064ed,eco_route,,,,,87,10994.9,on L07 the router stopped at DRT-1231 then stalled at 87 markers; on L08 the script found no NAND2 punt gate (FLW-0958); stopped

@@ -109,8 +109,6 @@ proc report_changed {when} {
     }
     utl::info FLW 967 [format "%-6s %-9s worst setup slack %7.1f ps" $when $group $worst]
   }
-  utl::info FLW 967 [format "%-6s %-9s worst setup slack %7.1f ps, hold %7.1f ps" $when design \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
 # ============================================================================
@@ -126,10 +124,14 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  set_propagated_clock [all_clocks]
   global_route -start_incremental
 } else {
   utl::warn FLW 962 "The start database is not routed, so only the netlist is changed"
+}
+
+# Clocks are propagated once the tree is built
+if {[llength [get_cells -quiet clkbuf_*]]} {
+  set_propagated_clock [all_clocks]
 }
 
 report_changed before
@@ -145,6 +147,7 @@ foreach inst [$block getInsts] {
 }
 set used_spares {}
 set touched_nets {}
+set released_ties {}
 
 proc touch {net} {
   global touched_nets
@@ -167,7 +170,7 @@ proc free_spares {master_name} {
 # Nearest free spare of a master, with the inputs it needs released from the
 # tie net; the other inputs stay tied low
 proc take_spare {master_name target_inst pins} {
-  global spares used_spares
+  global spares used_spares released_ties
   lassign [$target_inst getLocation] target_x target_y
   set best "NULL"
   set best_distance 0
@@ -191,6 +194,9 @@ proc take_spare {master_name target_inst pins} {
     set iterm [$best findITerm $pin]
     set tie_net [$iterm getNet]
     if {$tie_net ne "NULL"} {
+      if {[$tie_net isDoNotTouch] && [lsearch -exact $released_ties $tie_net] < 0} {
+        lappend released_ties $tie_net
+      }
       $tie_net setDoNotTouch 0
       touch $tie_net
       $iterm disconnect
@@ -427,10 +433,8 @@ for {set bit 0} {$bit < 20} {incr bit} {
 }
 
 # Released tie nets keep their dont_touch
-foreach net $touched_nets {
-  if {[string match spare_tie_* [$net getName]]} {
-    $net setDoNotTouch 1
-  }
+foreach net $released_ties {
+  $net setDoNotTouch 1
 }
 
 set spare_summary {}
@@ -443,6 +447,11 @@ utl::info FLW 960 "Spares used: [llength $used_spares] of [llength $spares] ($sp
 # ============================================================================
 # Routing of the touched nets
 # ============================================================================
+# Only the touched nets lose their wires and get new guides. The detailed
+# router still reads the whole lane: it keeps every other signal wire but a
+# few neighbors, and writes the clock nets again without their tapers. Other
+# nets are left regular, because holding them as special wiring left corner
+# spacing errors against the held shapes, which the router does not check.
 if {$routed} {
   foreach net $touched_nets {
     if {[$net getWire] ne "NULL"} {
@@ -450,8 +459,36 @@ if {$routed} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
+
+  # The router can stop on a pin of an untouched net that has lost its
+  # access point (DRT-1231). That net loses its wire too, and the route is
+  # run again.
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  set released {}
+  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
+    set pin_name ""
+    if {[file exists $log_file]} {
+      set channel [open $log_file]
+      foreach line [split [read $channel] "\n"] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+      }
+      close $channel
+    }
+    set iterm [expr {$pin_name eq "" ? "NULL" : [$block findITerm $pin_name]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength $released] >= 8 ||
+        [lsearch -exact $released [[$iterm getNet] getName]] >= 0} {
+      error $message
+    }
+    set net [$iterm getNet]
+    lappend released [$net getName]
+    utl::warn FLW 963 "[$net getName] loses its wire: $pin_name has no access point"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
   if {![design_is_routed]} {
     utl::error FLW 961 "The lane has unrouted nets after the ECO"

@@ -1,0 +1,20 @@
+name,figure,value
+srp_lane,bench_cycles,9377
+srp_lane,bench_latency_cycles,23
+srp_lane,bench_long_latency_cycles,24
+srp_lane,bench_long_results_per_cycle,0.5
+srp_lane,bench_results_per_cycle,1
+srp_lane,bench_workload_end_ns,7089.2
+srp_lane,bench_workload_start_ns,5466.8
+srp_lane,cell_area_um2,1089.29
+srp_lane,core_area_um2,10994.9
+srp_lane,die_area_um2,11452.7
+srp_lane,excepted_endpoints,0
+srp_lane,exceptions,4
+srp_lane,hold_slack_ns,0.009562
+srp_lane,period_ns,0.8
+srp_lane,power_mw,44.2061
+srp_lane,setup_slack_ns,0.032688
+srp_lane,synth_cells,4734
+srp_lane,timed_endpoints,6708
+srp_lane,wire_length_um,60850.6
