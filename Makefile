@@ -183,7 +183,7 @@ TOP_SYNTH    = $(ORFS_SYNTH) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) L
 
 TOP_RTL   := $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC   := $(wildcard constraints/lashio_srp/*.sdc)
-TOP_PLACE := $(addprefix flow/lashio_srp/,config.mk setup.tcl floorplan.tcl pdn.tcl)
+TOP_PLACE := $(addprefix flow/lashio_srp/,config.mk setup.tcl floorplan.tcl pdn.tcl pin_keepout.tcl)
 
 top-synth: $(TOP_STAMPS)/synth.done
 top-place: $(TOP_STAMPS)/place.done

@@ -79,6 +79,7 @@ export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/lib/reserved_tracks.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/pin_keepout.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/post_global_place.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/lib/supply_connect.tcl
 

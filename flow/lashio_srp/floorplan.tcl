@@ -185,13 +185,13 @@ proc place_pin_row {names edge layers low high} {
 }
 
 # Requests enter the west channel at mid-height and results leave the east
-# one. The 201 result pins take every third track of M2, M4 and M6 in the
-# 12 um channel. With every second track of M4 and M6 alone, the first
-# detailed route left 1,100 spacing and via markers at the pins.
+# one. The 201 result pins need every second M4 and M6 track of the 12 um
+# channel, spread over all of it. M2 is left out, because place_pin moves
+# pins onto one of its seven track patterns and pushed them past the lanes.
 set request_ports [ports_matching {req_valid req_data* req_ready}]
 set result_ports  [ports_matching {res_valid res_data*}]
-place_pin_row $request_ports west {M4 3 M6 3} [expr {$middle_low + 0.5}] [expr {$middle_high - 0.5}]
-place_pin_row $result_ports  east {M2 3 M4 3 M6 3} [expr {$middle_low + 0.5}] [expr {$middle_high - 0.5}]
+place_pin_row $request_ports west {M4 3 M6 3} [expr {$middle_low + 0.2}] [expr {$middle_high - 0.2}]
+place_pin_row $result_ports  east {M4 2 M6 2} [expr {$middle_low + 0.2}] [expr {$middle_high - 0.2}]
 
 # Clocks, resets, scan and the register port share the band's south edge
 # beside the list SRAMs
@@ -200,16 +200,6 @@ set south_ports [ports_matching {
   reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*
 }]
 place_pin_row $south_ports south {M3 3 M5 3} [expr {$list_right + 1.0}] [expr {$band_right - 1.0}]
-
-# Cells keep 2 um off the pin spans, which leaves the wires from the pins
-# room to change layer before they meet the first cells
-set pin_keepout 2.0
-odb::dbBlockage_create $block [$core xMin] [expr {round($middle_low * $dbu)}] \
-  [expr {[$core xMin] + round($pin_keepout * $dbu)}] [expr {round($middle_high * $dbu)}]
-odb::dbBlockage_create $block [expr {[$core xMax] - round($pin_keepout * $dbu)}] \
-  [expr {round($middle_low * $dbu)}] [$core xMax] [expr {round($middle_high * $dbu)}]
-odb::dbBlockage_create $block [expr {round(($list_right + 1.0) * $dbu)}] [$core yMin] \
-  [expr {round(($band_right - 1.0) * $dbu)}] [expr {[$core yMin] + round($pin_keepout * $dbu)}]
 
 set unplaced [expr {[llength [$block getBTerms]] - [llength $request_ports] - [llength $result_ports] - [llength $south_ports]}]
 if {$unplaced} {
