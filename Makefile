@@ -310,8 +310,7 @@ signoff: lane-final lane-abstract top-final bumps
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/srp_lane.toml || status=1; \
 	signoff run signoff/lashio_srp.toml || status=1; \
-	$(MAKE) --no-print-directory eco-gds || status=1; \
-	signoff run signoff/srp_lane_eco.toml --out $(BUILD_DIR)/signoff/srp_lane_eco || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # ============================================================================

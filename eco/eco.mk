@@ -93,8 +93,7 @@ $(ECO_STAMPS)/gds.done: $(ECO_STAMPS)/apply.done
 # Sign-off checks that judge the change
 # ----------------------------------------------------------------------------
 eco-signoff: $(ECO_STAMPS)/gds.done
-	signoff run signoff/srp_lane_eco.toml -j $(ECO_CORES) --only lock,design,bench,frozen,equiv,rtl \
-	  --out $(ECO_WORK)/signoff
+	signoff run signoff/srp_lane_eco.toml -j $(ECO_CORES) --out $(BUILD_DIR)/signoff/srp_lane_eco
 
 clean-eco:
 	rm -rf $(ECO_WORK)

@@ -271,39 +271,50 @@ foreach pin {A B} {
     set punt_net [buffer_root $net]
   }
 }
-if {$punt_net eq "NULL" || ![master_is [driver $punt_net] NAND2*]} {
-  utl::error FLW 958 "The punt net of the next hop is not a NAND2 output"
+if {$punt_net eq "NULL" || ![master_is [driver $punt_net] NAND*]} {
+  utl::error FLW 958 "The punt net of the next hop is not a NAND output"
 }
 
-# The punt gate joins the neighbor and range check with an enable that holds
+# The punt gate joins the neighbor and range check with the terms that hold
 # every other condition of a resolved SID: valid result, no reset, type 0 or
 # 1, no earlier punt and no SRGB error. The range side comes from the gate
-# that also reads the neighbor valid register.
+# that also reads the neighbor valid register. Synthesis gives the other
+# conditions one input or two; two are joined in a spare AO21 with its B
+# input left tied low.
 set neighbor_valid_inverse [pin_net $neighbor_valid QN]
 set neighbor_valid_true [existing_inverse $neighbor_valid_inverse]
 if {$neighbor_valid_true eq "NULL"} {
   utl::error FLW 954 "The neighbor valid register drives no inverter"
 }
 set punt_gate [driver $punt_net]
-set resolve_enable "NULL"
+set enable_terms {}
 set range_inputs 0
-foreach pin {A B} {
-  set net [buffer_root [pin_net $punt_gate $pin]]
+foreach iterm [$punt_gate getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set net [buffer_root [$iterm getNet]]
   set source [driver $net]
   set reads_neighbor 0
-  foreach iterm [$source getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq $neighbor_valid_true} {
+  foreach source_pin [$source getITerms] {
+    if {[$source_pin isInputSignal] && [$source_pin getNet] eq $neighbor_valid_true} {
       set reads_neighbor 1
     }
   }
   if {$reads_neighbor} {
     incr range_inputs
   } else {
-    set resolve_enable [pin_net $punt_gate $pin]
+    lappend enable_terms [$iterm getNet]
   }
 }
-if {$resolve_enable eq "NULL" || $range_inputs != 1} {
+if {![llength $enable_terms] || [llength $enable_terms] > 2 || $range_inputs != 1} {
   utl::error FLW 955 "The punt gate has no input apart from the neighbor and range check"
+}
+if {[llength $enable_terms] == 1} {
+  set resolve_enable [lindex $enable_terms 0]
+} else {
+  set resolve_enable [build AO21x1_ASAP7_75t_L $punt_gate eco_resolve_enable \
+    [list A1 [lindex $enable_terms 0] A2 [lindex $enable_terms 1]]]
 }
 utl::info FLW 959 "Punt net [$punt_net getName], resolve enable [$resolve_enable getName]"
 
