@@ -74,7 +74,9 @@ plan. A covering test marked *planned* has not run yet.
        change is then combinational.
      - the late-change register check on every lane synthesis in CI (both
        type bits and the index are registers at the last stage); ECO
-       rehearsal on the first routed lane (planned)
+       rehearsal on the first routed lane with the frozen, equivalence and
+       layout checks passing (run E01). The script stops on the netlist of
+       the signed-off lane (run E02), which is open.
    * - R7
      - Six 16.72 by 42 um SRAMs with all pins on one 42 um edge do not fit
        as a row in the 120 by 112 um lane, and side by side they leave
@@ -105,7 +107,8 @@ plan. A covering test marked *planned* has not run yet.
      - Each bump pad is several feed points across its width, M9 is
        widened under the bumps, and the limit is split as 0.4% in the lane
        and 1.6% at the top.
-     - ``ir`` at both levels against the limits (planned)
+     - ``ir`` at both levels against the limits: 0.35% in the lane (run
+       S07); the top's run is in the run table
    * - S1
      - The plan does not say when a write is acknowledged. Acknowledged at
        its slot, a core reset before its SRAM edge loses an acknowledged

@@ -75,12 +75,15 @@ is the second input of the gate that clears next-hop bit 0, and it is low
 exactly when a valid result resolves. The resolve enable is the input of
 the punt gate that does not come from the neighbor and range check. It is
 high when the result is valid, the type is 0 or 1, no earlier stage punted
-and the SRGB word is correctable. The gates of the patch are listed in the
+and the SRGB word is correctable. Where synthesis splits these conditions
+over two inputs of a NAND3 punt gate, as in the signed-off lane, a spare
+AO21 joins them into the resolve enable. The gates of the patch are listed in the
 following table.
 
 ================================  =====================================================  ===============
 Net                               Function                                               Spares
 ================================  =====================================================  ===============
+``eco_resolve_enable``            both enable inputs of a NAND3 punt gate                AO21
 ``eco_adjacency``                 type 1, from the type registers                        AND2
 ``eco_adjacency_blocked``         not (adjacency and resolve enable)                     NAND2
 ``eco_adjacency_resolved``        adjacency, resolve enable and a valid neighbor         NOR2
@@ -96,13 +99,14 @@ Net                               Function                                      
 A resolved adjacency SID gives either code 0 or the range code 7 in the
 frozen logic, so clearing status bits 2:0 and the punt of the next hop is
 enough for codes and next hops. The NAND2 and NOR2 spares serve as
-inverters with both inputs on the same net. Two index bits (16 and 17) read
-the inverter that the adder already has, chosen where the adder has the
-most setup slack, because the spares hold 18 inverters. The AO21 spares
-keep their third input tied low and act as AND2 gates.
+inverters with both inputs on the same net. Index bits read the inverter
+that the adder already has where the spares' 18 inverters do not reach,
+chosen where the adder has the most setup slack. The AO21 spares keep their
+third input tied low and act as AND2 gates.
 
-The patch takes 48 of the 58 spares and adds no cell, so the change is in
-metal only. Four AO22, four AO21 and two OR2 spares remain.
+On the signed-off lane the patch takes 49 of the 58 spares, reads three
+index bits through the adder's inverters and adds no cell, so the change is
+in metal only. Four AO22, three AO21 and two OR2 spares remain.
 
 4. Database flow
 ================
@@ -119,7 +123,7 @@ Target            Action
 ``eco-apply``     Copies the lane database to ``build/eco/start.odb`` and runs
                   the ECO script on it.
 ``eco-gds``       Writes the GDS of the changed lane from its DEF (also ``eco``).
-``eco-signoff``   Runs the sign-off checks that judge the change.
+``eco-signoff``   Runs the full sign-off configuration of the change.
 ``clean-eco``     Removes ``build/eco``.
 ================  ============================================================
 
@@ -127,9 +131,11 @@ The start database is the routed lane (``6_final.odb``, else
 ``5_route.odb``), and ``ECO_START`` can name another one. The ECO script
 (``flow/srp_lane/eco.tcl``) finds the patch points, checks the structure
 around them, releases each spare input it needs from its tie net and
-rewires the spares. On a routed database it removes the wires of the 105
+rewires the spares. On a routed database it removes the wires of the 107
 touched nets, gives them new guides by incremental global routing, runs the
-detailed router and checks antennas. It writes ``6_final.odb``,
+detailed router and checks antennas. Where the router stops on a pin of an
+untouched net that has lost its access point (DRT-1231), that net loses its
+wire as well and the router runs again. It writes ``6_final.odb``,
 ``6_final.def``, ``6_final.v`` and ``6_final.sdc`` under ``build/eco/flow``.
 
 The detailed router reads the whole lane. It keeps the wires of every
@@ -141,15 +147,15 @@ shapes, so every net stays regular.
 
 The script reports the setup slack of the changed output bits before and
 after the change, on placement parasitics at the slow corner with the clock
-tree propagated. The figures on the routed lane are listed in the following
-table.
+tree propagated. The figures on the signed-off lane (run E03) are listed in
+the following table.
 
 ================  ==========  ==========
 Output bits       Before      After
 ================  ==========  ==========
-label, 35:16      154.7 ps    44.3 ps
-next hop, 15:0    152.1 ps    84.1 ps
-status, 41:39     211.0 ps    130.5 ps
+label, 35:16      202.0 ps    91.6 ps
+next hop, 15:0    205.3 ps    110.9 ps
+status, 41:39     229.7 ps    130.0 ps
 ================  ==========  ==========
 
 The label bits lose most, because the AO22 stands after the adder and the
@@ -182,3 +188,11 @@ The logic, the netlist and the routing of the touched nets change. Because
 the label, next-hop and status outputs have new paths, the lane's timing
 views must be written again from the changed database before the top is
 reassembled and signed off with the same limits. The lane LEF stays valid.
+
+The full configuration ran on the change to the signed-off lane of L08
+(run E03) and gave SIGNOFF PASS with 28 checks passed, frozen and equiv
+among them: 0 changes to the frozen items, 1,386 of 1,386 registers proved
+equal to the patched synthesis, setup slack +32.7 ps and hold slack +9.1 ps
+over both modes and every corner, and 0.35% of IR drop. The changed lane's
+timing views have not been written, and the top has not been reassembled
+with it.

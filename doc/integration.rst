@@ -60,5 +60,11 @@ synchronizers and must be low in functional operation.
 The views handed over are the GDS and LEF abstracts of both levels, the
 lane's Liberty views at the slow, typical and fast corners, the netlists,
 the extracted parasitics, the SDC of each mode and the port budgets.
-Today the flow writes the lane's LEF and Liberty from the placed lane
-only, so views for integration are not yet available.
+``make lane-abstract`` writes the lane's LEF and its three Liberty views
+from the routed lane, each view in a session of its own and from an SDC
+without a port driving cell, so that the clock arcs hold the lane's own
+insertion delay. The top's views come from ``make top-final``: the GDS
+with the four lane layouts merged, ``6_final.v``, ``6_final.spef`` and
+``6_final.sdc`` under ``build/lashio_srp/results/asap7/lashio_srp/base``.
+The top has no Liberty view of its own, because nothing above it is timed
+in this project.

@@ -18,3 +18,22 @@ srp_lane,setup_slack_ns,0.032688
 srp_lane,synth_cells,4734
 srp_lane,timed_endpoints,6708
 srp_lane,wire_length_um,60850.6
+srp_lane-eco,bench_cycles,9377
+srp_lane-eco,bench_latency_cycles,23
+srp_lane-eco,bench_long_latency_cycles,24
+srp_lane-eco,bench_long_results_per_cycle,0.5
+srp_lane-eco,bench_results_per_cycle,1
+srp_lane-eco,bench_workload_end_ns,7089.2
+srp_lane-eco,bench_workload_start_ns,5466.8
+srp_lane-eco,cell_area_um2,1089.29
+srp_lane-eco,core_area_um2,10994.9
+srp_lane-eco,die_area_um2,11452.7
+srp_lane-eco,excepted_endpoints,0
+srp_lane-eco,exceptions,4
+srp_lane-eco,hold_slack_ns,0.009142
+srp_lane-eco,period_ns,0.8
+srp_lane-eco,power_mw,44.2322
+srp_lane-eco,setup_slack_ns,0.032691
+srp_lane-eco,synth_cells,4802
+srp_lane-eco,timed_endpoints,6708
+srp_lane-eco,wire_length_um,62108.6
