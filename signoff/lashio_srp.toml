@@ -61,6 +61,30 @@ gds  = "build/srp_lane/results/asap7/srp_lane/base/6_final.gds"
 lib  = { slow = "build/srp_lane/results/asap7/srp_lane/base/srp_lane_slow.lib", typical = "build/srp_lane/results/asap7/srp_lane/base/srp_lane_typ.lib", fast = "build/srp_lane/results/asap7/srp_lane/base/srp_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The widest readable register is ERR_INJECT with 18 bits, so read data
+# bits 63:18 are zero. Result bits 177:176 are reserved.
+[[allow]]
+what   = "constant_output"
+names  = [
+  "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]",
+  "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]",
+  "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]",
+  "reg_rdata[30]", "reg_rdata[31]", "reg_rdata[32]", "reg_rdata[33]",
+  "reg_rdata[34]", "reg_rdata[35]", "reg_rdata[36]", "reg_rdata[37]",
+  "reg_rdata[38]", "reg_rdata[39]", "reg_rdata[40]", "reg_rdata[41]",
+  "reg_rdata[42]", "reg_rdata[43]", "reg_rdata[44]", "reg_rdata[45]",
+  "reg_rdata[46]", "reg_rdata[47]", "reg_rdata[48]", "reg_rdata[49]",
+  "reg_rdata[50]", "reg_rdata[51]", "reg_rdata[52]", "reg_rdata[53]",
+  "reg_rdata[54]", "reg_rdata[55]", "reg_rdata[56]", "reg_rdata[57]",
+  "reg_rdata[58]", "reg_rdata[59]", "reg_rdata[60]", "reg_rdata[61]",
+  "reg_rdata[62]", "reg_rdata[63]",
+  "res_data[176]", "res_data[177]",
+]
+reason = "zero by the interface specification: no readable register is wider than 18 bits, and result bits 177:176 are reserved"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -68,6 +92,23 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets at the pins, each through a two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_level", "u_reg_core.acknowledge_level"]
+reason = "request and acknowledge levels of the four-phase register port, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.held_write", "u_reg_port.held_address", "u_reg_port.held_write_data"]
+to     = ["u_reg_core.access_write", "u_reg_core.access_address", "u_reg_core.access_write_data"]
+reason = "held from the request's rise until the acknowledge falls; the core samples them once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_core.read_data"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "held in the core while the acknowledge level is high; the port samples it once the synchronized acknowledge arrives"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -86,8 +86,11 @@ export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/lib/supply_connect.tcl
 # ----------------------------------------------------------------------------
 # Repair margins
 # ----------------------------------------------------------------------------
+# Extraction after routing took 8.5 ps of setup and pushed eight slews over
+# the limit (run T04), so repair before routing keeps that much in hand
 export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN        = 20
 
 # Clock tree, routing and the final stage
 include $(BLOCK_DIR)/backend.mk

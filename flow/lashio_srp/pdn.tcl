@@ -57,8 +57,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 straps are one track wide, because the chip keeps every third track.
-# VDD and VSS take the two free tracks after a reserved one, every 84 tracks
-# (5.376 um). A strap's offset places its centre.
+# VDD and VSS take the two free tracks after a reserved one, every 12 tracks
+# (0.768 um), which leaves half of the free tracks to signals. At every 84
+# tracks the top dropped 4.3% on VDD and 4.7% on VSS at the lanes, against
+# its 1.6%. A strap's offset places its centre.
 set m7 [$tech findLayer M7]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
 set m7_pitch [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
@@ -68,10 +70,11 @@ set first_free [lindex $m7_tracks [expr {3 * $first_group + $::design::reserved_
 add_pdn_stripe -grid core -layer M7 -starts_with POWER \
   -width   [expr {double($m7_width) / $dbu}] \
   -spacing [expr {double($m7_pitch - $m7_width) / $dbu}] \
-  -pitch   [expr {28.0 * 3 * $m7_pitch / $dbu}] \
+  -pitch   [expr {4.0 * 3 * $m7_pitch / $dbu}] \
   -offset  [expr {double($first_free - [$core xMin]) / $dbu}]
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+# M8 carries no signal, so its straps cover two thirds of the layer
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -starts_with POWER -width $m9_strap_width \
   -spacing [expr {$bump_pitch / 2 - $m9_strap_width}] -pitch $bump_pitch \
   -offset [expr {$bump_first - double([$core xMin]) / $dbu}]
