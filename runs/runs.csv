@@ -21,3 +21,5 @@ S07,srp_lane,97064ed,signoff,32.7,0.0,9.6,0,0,10994.9,sign-off on L08 with --rec
 E01,srp_lane-eco,51e5dfb,eco_route,44.3,,,,0,10994.9,rehearsal on the lane of L05 and L06 (start MD5 d3f7cdfc); 48 spares; setup from placement parasitics on the label bits; frozen equiv rtl bench routing drc lvs pass
 E02,srp_lane-eco,97064ed,eco_route,,,,,87,10994.9,on L07 the router stopped at DRT-1231 then stalled at 87 markers; on L08 the script found no NAND2 punt gate (FLW-0958); stopped
 E03,srp_lane-eco,686620c,signoff,32.7,0.0,9.1,0,0,10994.9,ECO on the signed-off lane of L08 with the punt search for any gate width; 49 spares; detailed route 176 12 1 0; full sign-off of the change SIGNOFF PASS
+T04,lashio_srp,3d4adfc,6_final,-8.4,-26.7,4.6,0,0,73085.0,pins spread and kept clear; detailed route 5224 572 263 1 0 markers in 28 min; GDS written; 5 stage-6 list words miss setup after extraction; slew over the limit at 8 pins
+S08,lashio_srp,3d4adfc,signoff,-8.4,-26.7,4.6,0,,73085.0,top sign-off on T04 stopped during drc; structure crossings electrical slack ir fail; ir 4.3% VDD 4.7% VSS; gatesim open on the listed scan runs
