@@ -26,7 +26,7 @@ ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
 .PHONY: all lane-synth lane-place lane-cts lane-grt lane-route lane-fill lane-final
-.PHONY: lane-abstract top-synth top-place top-cts top-grt top-route top-repair top-fill top-final bumps
+.PHONY: lane-abstract top-synth top-place top-cts top-grt top-route top-fill top-final bumps
 .PHONY: lane-report top-report clean-lane clean-top signoff ci-flow ci FORCE
 
 all: top-final
@@ -190,7 +190,6 @@ top-place: $(TOP_STAMPS)/place.done
 top-cts:   $(TOP_STAMPS)/cts.done
 top-grt:   $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
-top-repair: $(TOP_STAMPS)/repair.done
 top-fill:  $(TOP_STAMPS)/fill.done
 top-final: $(TOP_STAMPS)/final.done
 
@@ -259,33 +258,13 @@ $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/grt.done FORCE
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) do-5_2_route
-	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_unrepaired.odb
-	touch $@
-
-# ----------------------------------------------------------------------------
-# Timing repair on the routed database
-# ----------------------------------------------------------------------------
-# Extraction after routing finds a few ps that the global-route estimate
-# did not. Cells on paths within 5 ps of a miss are sized up.
-TOP_REPAIR_MARGINS := REPAIR_SETUP_MARGIN=5
-
-$(TOP_STAMPS)/repair.hash: $(TOP_STAMPS)/route.done FORCE
-	@$(HASH) $@ "$(TOP_REPAIR_MARGINS)" $(TOP_STAMPS)/route.hash flow/lib/route_repair.tcl \
-	  flow/lib/extract_spef.tcl
-
-$(TOP_STAMPS)/repair.done: $(TOP_STAMPS)/repair.hash
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/extract_spef.tcl RUN_LOG_NAME_STEM=5_2_route_extract \
-	  EXTRACT_INPUT=$(TOP_RESULTS)/5_2_route_unrepaired.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_2_route_repair.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
-	  REPAIR_INPUT=$(TOP_RESULTS)/5_2_route_unrepaired.odb REPAIR_SPEF=$(TOP_RESULTS)/5_2_route_repair.spef \
-	  $(TOP_REPAIR_MARGINS)
 	touch $@
 
 # ----------------------------------------------------------------------------
 # Filler cells and metal fill
 # ----------------------------------------------------------------------------
-$(TOP_STAMPS)/fill.hash: $(TOP_STAMPS)/repair.done FORCE
-	@$(HASH) $@ "" $(TOP_STAMPS)/repair.hash
+$(TOP_STAMPS)/fill.hash: $(TOP_STAMPS)/route.done FORCE
+	@$(HASH) $@ "" $(TOP_STAMPS)/route.hash
 
 $(TOP_STAMPS)/fill.done: $(TOP_STAMPS)/fill.hash
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
