@@ -236,8 +236,10 @@ buffers and in the SRAM pin channels dropped 0.8%, twice the lane's share.
 
 The top grid repeats the rails and the M5 and M6 straps in the band, adds
 single-track M7 straps on free tracks (one VDD and one VSS strap after a
-reserved track, every 84 tracks), M8 straps of 1.6 um on a 10 um pitch and
-an M9 strap of 12 um under each bump column. Bump columns stand every
+reserved track, every 12 tracks), M8 straps of 1.6 um on a 5 um pitch and
+an M9 strap of 12 um under each bump column. The lanes draw their power
+through the M7 and M8 straps, which with M7 pairs every 84 tracks and M8
+on a 10 um pitch dropped 4.3% at the lanes. Bump columns stand every
 25 um and alternate between VDD and VSS, so each rail has a bump every
 50 um in both directions. Each 16 um pad feeds its strap at four points
 across its width, 3 um apart. The M7 straps reach the lanes' M6 pins.
@@ -270,3 +272,19 @@ the lane's output registers with their inputs tied, so the change can be
 made in metal. The change is a patch to the RTL and a script on the
 signed-off lane database, with the outline and the pins frozen. The top is
 then reassembled and signed off again with the same limits.
+
+11. RTL freeze
+==============
+
+The RTL is frozen from commit 97064ed, the last change that a run called
+for (the lane's assertions wait for the first reset, run S06). After it, an
+RTL change needs a reason from a report, a review or a failing test, and
+the late change is made as a patch and a script on the lane database. The
+frozen outlines are listed in the following table.
+
+==============  ===================  ============  ============
+Level           Outline (die)        Die area      Core area
+==============  ===================  ============  ============
+``srp_lane``    109.89 x 104.22 um   11,452.7 um2  10,994.9 um2
+``lashio_srp``  333.90 x 222.60 um   74,326.1 um2  73,128.8 um2
+==============  ===================  ============  ============
