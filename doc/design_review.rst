@@ -108,7 +108,8 @@ plan. A covering test marked *planned* has not run yet.
        widened under the bumps, and the limit is split as 0.4% in the lane
        and 1.6% at the top.
      - ``ir`` at both levels against the limits: 0.35% in the lane (run
-       S07); the top's run is in the run table
+       S07), 1.51% on VDD and 1.55% on VSS at the top (run S09), after the
+       top's M7 and M8 straps were made denser (run T05)
    * - S1
      - The plan does not say when a write is acknowledged. Acknowledged at
        its slot, a core reset before its SRAM edge loses an acknowledged

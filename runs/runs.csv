@@ -23,3 +23,5 @@ E02,srp_lane-eco,97064ed,eco_route,,,,,87,10994.9,on L07 the router stopped at D
 E03,srp_lane-eco,686620c,signoff,32.7,0.0,9.1,0,0,10994.9,ECO on the signed-off lane of L08 with the punt search for any gate width; 49 spares; detailed route 176 12 1 0; full sign-off of the change SIGNOFF PASS
 T04,lashio_srp,3d4adfc,6_final,-8.4,-26.7,4.6,0,0,73085.0,pins spread and kept clear; detailed route 5224 572 263 1 0 markers in 28 min; GDS written; 5 stage-6 list words miss setup after extraction; slew over the limit at 8 pins
 S08,lashio_srp,3d4adfc,signoff,-8.4,-26.7,4.6,0,,73085.0,top sign-off on T04 stopped during drc; structure crossings electrical slack ir fail; ir 4.3% VDD 4.7% VSS; gatesim open on the listed scan runs
+T05,lashio_srp,fe0eae3,6_final,-80.9,-1956.3,-1.3,0,0,73085.0,M7 supply pairs every 12 tracks and M8 over two thirds; repair margins 20 ps and 20% slew; detailed route 4970 to 0 in six iterations; register core launch 180 ps late behind CTS delay buffers; routed-database sizing made it worse and was removed
+S09,lashio_srp,3a95847,signoff,-80.9,-1956.3,-1.3,0,,73085.0,full top sign-off on T05 with --record: ir 1.51% VDD 1.55% VSS passes; slack and electrical fail; gatesim open on the listed scan runs
