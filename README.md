@@ -14,8 +14,8 @@ table, and is placed four times.
 
 The picture shows the routed top of run T05: the four lanes in the
 corners, the policy SRAMs at the north of the band, the list SRAMs at the
-south, the pin spans in red, flops in green and other cells in blue. The routed lane (run L08)
-is in `doc/images/srp_lane_routed.png`.
+south, the pin spans in red, flops in green and other cells in blue. The
+routed lane (run L08) is in `doc/images/srp_lane_routed.png`.
 
 ## Sign-off status
 
@@ -27,11 +27,11 @@ their figures, and the table below gives each one.
 
 The top's last full sign-off run (S09 on the top of run T05, commit
 3a95847) closed with SIGNOFF FAIL: 25 checks passed, drc, slack and
-electrical failed, and the gate simulation was open on its listed scan runs. Setup misses by 80.9 ps in the register
-core, where the tree builder's latency-balancing delay buffers put the
-launch registers 180 ps behind the capture registers, hold misses by
-1.3 ps at two scan inputs, and 60 to 67 pins per corner exceed the slew
-limit. The deck found the M9 straps under the bumps at 12 um against a
+electrical failed, and the gate simulation was open on its listed scan
+runs. Setup misses by 80.9 ps in the register core, where the tree
+builder's latency-balancing delay buffers put the launch registers 180 ps
+behind the capture registers, hold misses by 1.3 ps at two scan inputs,
+and 60 to 67 pins per corner exceed the slew limit. The deck found the M9 straps under the bumps at 12 um against a
 2 um maximum and 89 V7 cuts without end enclosure at the ends of the M7
 supply straps. Static IR drop now passes at 1.51% and 1.55% against 1.6%.
 
