@@ -57,6 +57,11 @@ While the core is in reset:
 * A register request waits without acknowledge and is carried out once the
   reset ends (section 6.4).
 
+``rst_n`` must stay low for at least two rising edges of ``clk``. The lanes
+are reset one cycle after the rest of the core, so after a one-cycle pulse
+each lane can still return one lookup that was in flight, and its error
+events are counted after the counters were cleared.
+
 After ``rst_n`` rises, ``req_ready`` rises at the third or fourth rising edge
 of ``clk``, and the first transfer can be accepted at the edge after that.
 The register port keeps running through a core reset.
