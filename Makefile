@@ -293,13 +293,15 @@ clean-top:
 # Adjacency label ECO on the routed lane
 # ============================================================================
 include eco/eco.mk
+include eco/handoff.mk
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 # Both levels to GDS, the project's own checks, then the sign-off command at
 # each level, the lane first, because the top's levels check reads its run.
-# The ECO follows on the routed lane, with its own configuration. Every step
+# The ECO follows on the routed lane, with its own configuration, and then
+# the top reassembled with the changed lane, its own checks first. Every step
 # runs even when an earlier one fails, and the target fails if any did.
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
@@ -311,6 +313,8 @@ signoff: lane-final lane-abstract top-final bumps
 	signoff run signoff/srp_lane.toml || status=1; \
 	signoff run signoff/lashio_srp.toml || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory eco-top-signoff || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -8,7 +8,7 @@ CHECK_THREADS ?= 4
 CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECK_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECK_BUILD    := $(shell mkdir -p $(CHECK_ROOT)/build && realpath $(CHECK_ROOT)/build)
-CHECK_DIR      := $(CHECK_BUILD)/checks
+CHECK_DIR      ?= $(CHECK_BUILD)/checks
 CHECK_VIEWS    := $(CHECK_DIR)/views
 CHECK_RUN      := $(CHECK_ROOT)/scripts/run_check.sh
 
@@ -16,15 +16,22 @@ CHECKS := check-reset-x check-scan-lane check-scan-top check-scan-reset-synth ch
   check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast \
   check-targets
 CHECK_SELFTESTS := selftest-reset-x selftest-scan selftest-scan-reset selftest-flat selftest-targets
+CHECK_ECO_CHECKS    := check-lef-eco check-lane-gds-eco
+CHECK_ECO_SELFTESTS := selftest-lef selftest-lane-gds
 
 .PHONY: own-checks own-checks-selftest check-views $(CHECKS) $(CHECK_SELFTESTS)
+.PHONY: own-checks-eco own-checks-eco-selftest $(CHECK_ECO_CHECKS) $(CHECK_ECO_SELFTESTS)
 
 # ============================================================================
 # Inputs
 # ============================================================================
-# The final databases are taken once they exist, the placed ones until then
-CHECK_LANE_BASE := $(CHECK_BUILD)/srp_lane/results/asap7/srp_lane/base
-CHECK_TOP_BASE  := $(CHECK_BUILD)/lashio_srp/results/asap7/lashio_srp/base
+# The final databases are taken once they exist, the placed ones until then.
+# The bases, design and configuration can be given on the command line to
+# check another build of the design.
+CHECK_LANE_BASE ?= $(CHECK_BUILD)/srp_lane/results/asap7/srp_lane/base
+CHECK_TOP_BASE  ?= $(CHECK_BUILD)/lashio_srp/results/asap7/lashio_srp/base
+CHECK_DESIGN    ?= designs/lashio_srp.json
+CHECK_CONFIG    ?= signoff/lashio_srp.toml
 CHECK_LANE_ODB   = $(firstword $(wildcard $(CHECK_LANE_BASE)/6_final.odb) $(CHECK_LANE_BASE)/3_5_place_dp.odb)
 CHECK_TOP_ODB    = $(firstword $(wildcard $(CHECK_TOP_BASE)/6_final.odb) $(CHECK_TOP_BASE)/3_5_place_dp.odb)
 
@@ -39,7 +46,8 @@ CHECK_SLOW_LIBS := $(call check_libs,SS)
 CHECK_FAST_LIBS := $(call check_libs,FF)
 CHECK_SRAM_LIBS := $(foreach name,fakeram_256x64 fakeram_256x128 fakeram7_256x256,$(CHECK_LIB_DIR)/$(name).lib)
 
-CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_ROOT)/designs/lashio_srp.json"))["files"]))')
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_ROOT)/$(CHECK_DESIGN)"))["files"]))')
+CHECK_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_ROOT)/$(CHECK_DESIGN)"))["bench"]["files"]))')
 CHECK_RTL_MODELS := $(wildcard $(CHECK_ROOT)/model/sram/*.v) $(CHECK_ROOT)/model/cells/ICGx1_ASAP7_75t_L.v
 
 # ----------------------------------------------------------------------------
@@ -77,14 +85,15 @@ $(CHECK_DIR)/cells/asap7_cells.v:
 # ----------------------------------------------------------------------------
 # Bench figures
 # ----------------------------------------------------------------------------
-CHECK_BENCH_INPUTS := $(CHECK_ROOT)/designs/lashio_srp.json $(CHECK_ROOT)/signoff/lashio_srp.toml \
+CHECK_BENCH_INPUTS := $(CHECK_ROOT)/$(CHECK_DESIGN) $(CHECK_ROOT)/$(CHECK_CONFIG) \
+  $(addprefix $(CHECK_ROOT)/,$(CHECK_RTL) $(CHECK_BENCH_FILES)) \
   $(wildcard $(CHECK_ROOT)/rtl/*/*.sv $(CHECK_ROOT)/tb/*.sv $(CHECK_ROOT)/model/*.sv $(CHECK_ROOT)/model/*/*.v)
 
 # The bench's verdict is the sign-off command's to give, so only a missing
 # report stops here
 $(CHECK_DIR)/bench/report.json: $(CHECK_BENCH_INPUTS)
 	@mkdir -p $(CHECK_DIR)
-	cd $(CHECK_ROOT) && signoff run signoff/lashio_srp.toml --only bench --out $(CHECK_DIR)/bench \
+	cd $(CHECK_ROOT) && signoff run $(CHECK_CONFIG) --only bench --out $(CHECK_DIR)/bench \
 	  -j $(CHECK_THREADS) >$(CHECK_DIR)/bench.log 2>&1 || true
 	@tail -2 $(CHECK_DIR)/bench.log
 	test -f $@ && touch $@
@@ -142,7 +151,7 @@ check-scan-top: check-views $(CHECK_DIR)/cells/asap7_cells.v
 # ----------------------------------------------------------------------------
 # The synthesized top runs with the lanes' RTL, the final top with the
 # lanes' final netlist
-CHECK_LANE_RTL   := $(filter rtl/common/% rtl/lane/%,$(CHECK_RTL))
+CHECK_LANE_RTL   := $(foreach file,$(CHECK_RTL),$(if $(findstring rtl/common/,$(file))$(findstring rtl/lane/,$(file)),$(file)))
 CHECK_TOP_SYNTH  := $(CHECK_TOP_BASE)/1_2_yosys.v
 check_scan_reset  = iverilog -g2012 -o $(CHECK_DIR)/scan_reset/$(1).vvp -s scan_reset_bench \
   scripts/scan_reset_bench.sv $(2) $(CHECK_DIR)/cells/asap7_cells.v $(CHECK_RTL_MODELS) \
@@ -179,6 +188,43 @@ check-targets: $(CHECK_BENCH_REPORT)
 	  env TARGETS_LANE_ODB=$(CHECK_LANE_ODB) TARGETS_TOP_ODB=$(CHECK_TOP_ODB) \
 	  TARGETS_BENCH_REPORT=$(CHECK_BENCH_REPORT) TARGETS_DIR=$(CHECK_DIR)/targets \
 	  openroad -exit -no_splash -threads 1 scripts/check_targets.tcl
+
+# ============================================================================
+# After the change
+# ============================================================================
+# The same checks on the top reassembled with the changed lane, which runs
+# the patched RTL and bench, in a folder of their own
+CHECK_FROZEN_LEF    ?= $(CHECK_BUILD)/srp_lane/results/asap7/srp_lane/base/srp_lane.lef
+CHECK_FROZEN_GDS    ?= $(CHECK_BUILD)/lashio_srp/results/asap7/lashio_srp/base/6_final.gds
+CHECK_ECO_LANE_BASE ?= $(CHECK_BUILD)/eco/flow/results/asap7/srp_lane/base
+CHECK_ECO_TOP_BASE  ?= $(CHECK_BUILD)/eco/top/results/asap7/lashio_srp/base
+CHECK_ECO_DIR       ?= $(CHECK_BUILD)/eco/checks
+
+own-checks-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) own-checks CHECK_DIR=$(CHECK_ECO_DIR) \
+	  CHECK_LANE_BASE=$(CHECK_ECO_LANE_BASE) CHECK_TOP_BASE=$(CHECK_ECO_TOP_BASE) \
+	  CHECK_DESIGN=designs/lashio_srp_eco.json CHECK_CONFIG=signoff/lashio_srp_eco.toml || status=1; \
+	$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -k $(CHECK_ECO_CHECKS) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Changed lane's LEF against the frozen one
+# ----------------------------------------------------------------------------
+check-lef-eco:
+	$(CHECK_RUN) lef_frozen 300 $(CHECK_ECO_DIR)/lef/lef_frozen.log \
+	  python3 $(CHECK_ROOT)/scripts/check_lef.py $(CHECK_FROZEN_LEF) $(CHECK_ECO_LANE_BASE)/srp_lane.lef
+
+# ----------------------------------------------------------------------------
+# Changed lane's layout in the reassembled top's GDS
+# ----------------------------------------------------------------------------
+check-lane-gds-eco:
+	$(CHECK_RUN) lane_gds 600 $(CHECK_ECO_DIR)/gds/lane_gds.log \
+	  python3 $(CHECK_ROOT)/scripts/check_lane_gds.py $(CHECK_ECO_TOP_BASE)/6_final.gds \
+	  $(CHECK_ECO_LANE_BASE)/6_final.gds srp_lane
+
+own-checks-eco-selftest:
+	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -k $(CHECK_ECO_SELFTESTS)
 
 # ============================================================================
 # Bad inputs
@@ -233,3 +279,18 @@ selftest-targets:
 	  TARGETS_BENCH_REPORT=$(CHECK_ROOT)/tests/cases/slow_bench_report.json \
 	  TARGETS_DIR=$(CHECK_DIR)/selftest/targets \
 	  openroad -exit -no_splash -threads 1 scripts/check_targets.tcl
+
+# One pin of the frozen lane's LEF is moved along its edge
+CHECK_BAD_LEF := $(CHECK_ECO_DIR)/selftest/srp_lane_moved_pin.lef
+
+selftest-lef:
+	@mkdir -p $(CHECK_ECO_DIR)/selftest
+	python3 $(CHECK_ROOT)/tests/cases/move_lef_pin.py $(CHECK_FROZEN_LEF) $(CHECK_BAD_LEF)
+	$(CHECK_RUN) --expect-fail lef_frozen_selftest 300 $(CHECK_ECO_DIR)/selftest/lef_frozen.log \
+	  python3 $(CHECK_ROOT)/scripts/check_lef.py $(CHECK_FROZEN_LEF) $(CHECK_BAD_LEF)
+
+# The signed-off top's GDS, which holds the frozen lane's layout
+selftest-lane-gds:
+	$(CHECK_RUN) --expect-fail lane_gds_selftest 600 $(CHECK_ECO_DIR)/selftest/lane_gds.log \
+	  python3 $(CHECK_ROOT)/scripts/check_lane_gds.py $(CHECK_FROZEN_GDS) \
+	  $(CHECK_ECO_LANE_BASE)/6_final.gds srp_lane

@@ -27,6 +27,13 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 
+# Ports held for the view, as port and value pairs
+if {[env_var_exists_and_non_empty ABSTRACT_CASE]} {
+  foreach {port value} $::env(ABSTRACT_CASE) {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 # The model holds the tree's insertion delay but no source latency
 set_clock_latency -source 0 [all_clocks]
 
