@@ -183,7 +183,8 @@ TOP_SYNTH    = $(ORFS_SYNTH) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) L
 
 TOP_RTL   := $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC   := $(wildcard constraints/lashio_srp/*.sdc)
-TOP_PLACE := $(addprefix flow/lashio_srp/,config.mk setup.tcl floorplan.tcl pdn.tcl pin_keepout.tcl)
+TOP_PLACE := $(addprefix flow/lashio_srp/,config.mk setup.tcl floorplan.tcl pdn.tcl post_pdn.tcl \
+  pin_keepout.tcl)
 
 top-synth: $(TOP_STAMPS)/synth.done
 top-place: $(TOP_STAMPS)/place.done
@@ -274,7 +275,8 @@ $(TOP_STAMPS)/fill.done: $(TOP_STAMPS)/fill.hash
 # Final database, extracted timing and GDS with the lane layout merged
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/final.hash: $(TOP_STAMPS)/fill.done $(LANE_STAMPS)/final.done FORCE
-	@$(HASH) $@ "" $(TOP_STAMPS)/fill.hash $(LANE_RESULTS)/6_final.gds
+	@$(HASH) $@ "" $(TOP_STAMPS)/fill.hash $(LANE_RESULTS)/6_final.gds \
+	  flow/lashio_srp/final_grid.tcl flow/lib/upper_metal_rc.tcl
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds

@@ -19,3 +19,8 @@ set_false_path -setup -from [get_ports {scan_en scan_mode}]
 # flow would time that bypass against one core period, so it takes the shift
 # bound. In functional operation both ports end at a synchronizer's first stage.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n reg_rst_n}]
+
+# Repair buffers every net down to 24 loads. A register-core net with 91 loads
+# met the slew limit on global routes and missed it by 108 ps once extracted
+# (run T05), because its wire spread thin over the loads.
+set_max_fanout 24 [current_design]

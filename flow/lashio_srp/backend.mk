@@ -10,7 +10,9 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Root and trunk of BUFx12. The tree builder's own rule is left off, because
-# the hook gives every trunk net double width and spacing.
+# the hook gives every trunk net a wider rule. The hook also takes out the
+# delay buffers of its latency balancing and balances the clock gate
+# branches at the gates instead.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
@@ -31,7 +33,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
-export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/lib/upper_metal_rc.tcl
+# M9 straps between the bump columns, and the resistance of M8 and M9
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_grid.tcl
 
 # The lanes' layout is merged into the GDS. The SRAM views have none.
 export ADDITIONAL_GDS  = $(LANE_VIEWS)/6_final.gds

@@ -190,6 +190,178 @@ proc ::lanes::delay_root {net branch root_name index} {
   return $delayed
 }
 
+# ----------------------------------------------------------------------------
+# Clock gate branches
+# ----------------------------------------------------------------------------
+# The tree builder's own latency balancing put chains of delay buffers far
+# from the gates they delay, and their routed wires came out up to 100 ps
+# slower than estimated (run T05). Its -delay_buffer_derate does not stop
+# them, so those buffers are taken out after the tree is built, and each
+# clock gate's branch is delayed instead by a chain of buffers beside the
+# gate, until its registers meet the latest branch of their clock. Registers
+# without a gate are delayed at the root buffer of their own tree.
+namespace eval ::gates {
+  variable window      8.0
+  variable chain_limit 10
+}
+
+# The library names a chain after its pin's instance, so a chain at a gate
+# inside a generate loop carries the name's escaped brackets, which the SPEF
+# reader refuses (STA-1670, run T06). Those chains are renamed without them.
+proc ::gates::clean_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach objects [list [$block getInsts] [$block getNets]] {
+    foreach object $objects {
+      set name [$object getName]
+      if {[string first "\\" $name] >= 0 && [regexp {_clock(_buffer)?_[0-9]+$} $name]} {
+        $object rename [string map [list "\\" ""] $name]
+        incr renamed
+      }
+    }
+  }
+  utl::info FLW 946 "$renamed clock chain cells and nets renamed"
+}
+
+proc ::gates::remove_delay_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  utl::info FLW 944 "$removed delay buffers of the tree builder removed"
+}
+
+# Clock gate or root buffer that heads the branch of a register clock net
+proc ::gates::head_of {net} {
+  set head "NULL"
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [::clock::driver_of $net]
+    if {$driver eq "NULL"} {
+      return $head
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    set head [$inst findITerm A]
+    if {$head eq "NULL" || [$head getNet] eq "NULL"} {
+      return "NULL"
+    }
+    set net [$head getNet]
+  }
+  return "NULL"
+}
+
+# True when a clock gate lies below an instance's output
+proc ::gates::feeds_gate {inst} {
+  set pending [list [[$inst findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match ICG* [[$load getMaster] getName]]} {
+        return 1
+      }
+      set output [$load findITerm Y]
+      if {$output ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return 0
+}
+
+proc ::gates::balance {} {
+  variable window
+  variable chain_limit
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Mean register arrival behind each branch head
+  set branches {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners slow]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set head [::gates::head_of [$iterm getNet]]
+      if {$head eq "NULL"} {
+        continue
+      }
+      dict lappend branches $clock $head [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+
+  dict for {clock heads} $branches {
+    set means {}
+    set latest -inf
+    dict for {head times} $heads {
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict set means $head $mean
+      set latest [expr {max($latest, $mean)}]
+    }
+
+    # Chain at each early head
+    set inserted 0
+    dict for {head mean} $means {
+      set need [expr {$latest - $mean}]
+      if {$need <= $window} {
+        continue
+      }
+      set inst [$head getInst]
+      if {![string match ICG* [[$inst getMaster] getName]] && [::gates::feeds_gate $inst]} {
+        utl::warn FLW 942 [format "%s %s: a clock gate lies below, so its %.1f ps are left" \
+          $clock [$inst getName] $need]
+        continue
+      }
+      set start [::clock::arrival $head]
+      set length 0
+      while {$length < $chain_limit} {
+        ::clock::insert_driver $head $length
+        incr length
+        estimate_parasitics -placement
+        if {[::clock::arrival $head] - $start >= $need - $window} {
+          break
+        }
+      }
+      incr inserted $length
+      utl::info FLW 940 [format "%s %s: %d buffers for %.1f ps" $clock \
+        [[$head getInst] getName] $length $need]
+    }
+    utl::info FLW 941 [format "%s: %d branches, %d buffers, latest branch at %.1f ps" \
+      $clock [dict size $means] $inserted $latest]
+  }
+}
+
 ::lanes::detach
 
 # ----------------------------------------------------------------------------

@@ -73,7 +73,7 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/lib/post_floorplan.tcl
 export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/lib/reserved_tracks.tcl
+export POST_PDN_TCL        = $(BLOCK_DIR)/post_pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -87,8 +87,9 @@ export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/lib/supply_connect.tcl
 # Repair margins
 # ----------------------------------------------------------------------------
 # Extraction after routing took 8.5 ps of setup and pushed eight slews over
-# the limit (run T04), so repair before routing keeps that much in hand
-export HOLD_SLACK_MARGIN  = 15
+# the limit (run T04), so repair before routing keeps that much in hand. Hold
+# lost 16 ps from global route to extraction at two scan inputs (run T05).
+export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN        = 20
 

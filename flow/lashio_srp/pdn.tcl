@@ -23,14 +23,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bumps
 # ----------------------------------------------------------------------------
 # Bump columns stand every 25 um and alternate between VDD and VSS, so each
-# rail has a bump every 50 um in both directions. Each column has an M9 strap
-# 12 um wide under its 16 um pads, fed at four points across the strap. The
-# points are written for the drop analysis.
+# rail has a bump every 50 um in both directions. M9 may be at most 2 um wide,
+# so each column has four 2 um straps under its 16 um pads. The grid builder
+# drops a strap closer than 2.2 um to its neighbour, which sets their 4.2 um
+# pitch. Each pad feeds every strap under it at three heights across the pad,
+# and the points are written for the drop analysis.
 set bump_pitch     50.0
 set bump_first     25.0
 set pad_width      16.0
-set m9_strap_width 12.0
-set feed_offsets   {-4.5 -1.5 1.5 4.5}
+set m9_strap_width 2.0
+set m9_offsets     {-6.3 -2.1 2.1 6.3}
+set feed_heights   {-5.0 0.0 5.0}
 
 set die_width  [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
@@ -39,8 +42,10 @@ puts $feeds "# net layer x y (um)"
 for {set x $bump_first} {$x < $die_width - $pad_width / 2} {set x [expr {$x + $bump_pitch / 2}]} {
   set net [expr {round(($x - $bump_first) / ($bump_pitch / 2)) % 2 ? "VSS" : "VDD"}]
   for {set y $bump_first} {$y < $die_height - $pad_width / 2} {set y [expr {$y + $bump_pitch}]} {
-    foreach offset $feed_offsets {
-      puts $feeds [format "%s M9 %.3f %.3f" $net [expr {$x + $offset}] $y]
+    foreach offset $m9_offsets {
+      foreach height $feed_heights {
+        puts $feeds [format "%s M9 %.3f %.3f" $net [expr {$x + $offset}] [expr {$y + $height}]]
+      }
     }
   }
 }
@@ -75,9 +80,11 @@ add_pdn_stripe -grid core -layer M7 -starts_with POWER \
 
 # M8 carries no signal, so its straps cover two thirds of the layer
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -starts_with POWER -width $m9_strap_width \
-  -spacing [expr {$bump_pitch / 2 - $m9_strap_width}] -pitch $bump_pitch \
-  -offset [expr {$bump_first - double([$core xMin]) / $dbu}]
+foreach offset $m9_offsets {
+  add_pdn_stripe -grid core -layer M9 -starts_with POWER -width $m9_strap_width \
+    -spacing [expr {$bump_pitch / 2 - $m9_strap_width}] -pitch $bump_pitch \
+    -offset [expr {$bump_first + $offset - double([$core xMin]) / $dbu}]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
