@@ -66,9 +66,9 @@ Liberty views, written one corner a session, time the top.
 =========
 
 The checks of the change are listed in the following table. The top rows
-come from a full sign-off run of ``lashio_srp-eco`` on the top of run T05
-with the lane of run E03, which is not yet in the run table, and from
-``make own-checks-eco`` on the same databases.
+come from the full sign-off run of ``lashio_srp-eco`` on the top of run
+T06 with the lane of run E03 (run E05), and from ``make own-checks-eco``
+on the same databases.
 
 =================================  ============================================  ==========
 Check                              Result                                        Run
@@ -79,20 +79,18 @@ Lane frozen items                  0 changes, 7 of 7 items                      
 Lane sign-off                      SIGNOFF PASS, setup +32.7 ps, hold +9.1 ps    E03
 Lane LEF against the frozen LEF    equal in outline, 135 pins, 171 pin shapes    own check
 Lane layout in the top's GDS       equal to the changed lane's GDS, 4 copies     own check
-Top frozen items                   0 changes, 25 of 25 items                     full run
-Top equiv, rtl, bench and levels   all 30 items pass                             full run
-Flat timing inside the lanes       setup +51.3 ps (+52.1 before), hold +9.5 ps   own check
-                                   (+9.6 before)
-Top sign-off                       SIGNOFF FAIL, 27 checks pass                  full run
+Top frozen items                   0 changes, 25 of 25 items                     E05
+Top equiv, rtl, bench, gatesim     all pass                                      E05
+Top slack, electrical, IR drop     all pass                                      E05
+Flat timing inside the lanes       setup +25.4 ps, hold +9.5 ps                  own check
+Top sign-off                       one clock pin at 64.2 ps of slew at the       E05
+                                   typical corner (limit 60 ps), as before the
+                                   change (run S10)
 =================================  ============================================  ==========
 
-The drc markers of the supply grid, the slew misses and hold (-1.3 ps)
-are those of run S09, and setup is -80.9 ps at the same register-core
-endpoint. Setup misses at 60 endpoints instead of 58: ``u_lane1/rst_n`` and
-``u_lane3/rst_n`` miss by 8.3 and 17.3 ps, because the changed lane's view
-gives ``rst_n`` a setup constraint of 110.4 ps at the slow corner instead of
-14.4 ps. The view is written from the flow SDC, which leaves ``scan_mode``
-free, and the path from ``rst_n`` through the test-mode reset bypass to the
-label bits now passes the resolve enable spares. Functional mode holds
-``scan_mode`` low, so flat timing finds no such miss. The record check
-fails because the run table has no row for ``lashio_srp-eco`` yet.
+The changed lane's Liberty views hold ``scan_mode`` low. Written with it
+free, as in the first run of the reassembly on the top of T05 (run E04),
+the changed lane's slow view lumped the test-mode reset bypass, which now
+passes the resolve-enable spares, into the functional ``rst_n`` arc
+(setup 110.4 ps against 14.4 ps), and the top missed setup at two lanes'
+reset inputs in functional mode, where ``scan_mode`` is low.

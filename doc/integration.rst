@@ -7,15 +7,31 @@ Lashio-SRP Integration Notes
 
 ``lashio_srp`` is one hard macro of 333.90 by 222.60 um with no
 parameters. Its ports, registers and results are given in the Lashio-SRP
-Interface Specification. Requests enter on the west edge at mid-height,
-results leave on the east edge at mid-height, and the register port,
-clocks, resets and scan pins are on the south edge of the central band.
+Interface Specification. It holds four placed copies of the hardened lane
+``srp_lane`` (109.89 by 104.22 um) and six SRAMs of its own. The pin sides
+and layers are listed in the following table.
 
-The block routes signals on M2 to M7. Every third M7 track over the whole
-outline is left free for the chip's own routes, counted from the first M7
-track of the outline. M8 and M9 carry power. The block's M9 straps lie
-under its bump columns, which stand every 25 um and alternate between VDD
-and VSS, so each rail has a bump every 50 um in both directions.
+=============================================  ========  =============  ====================
+Pins                                           Edge      Layers         Position
+=============================================  ========  =============  ====================
+``req_valid``, ``req_data``, ``req_ready``     west      M4, M6         central channel
+``res_valid``, ``res_data``                    east      M4, M6         central channel
+``clk``, ``reg_clk``, resets, register port    south     M3, M5         central band
+``scan_in``, ``scan_out``, ``scan_en``,        south     M3, M5         central band
+``scan_mode``
+``VDD``, ``VSS``                               top       M9             bump columns
+=============================================  ========  =============  ====================
+
+Signal pins stand on every third track of their layer, clear of the
+reserved M7 tracks. The block routes signals on M2 to M7, and M8 and M9
+carry power only. Every third M7 track over the whole outline is left free
+for the chip's own routes, counted from the first M7 track of the outline:
+the 1,739 reserved tracks carry no strap and no signal of the block (own
+design-target check on T06).
+
+The lane's signal pins are on M4 along its east edge, towards its south
+end, and its supply pins are its M6 straps. Its LEF after the late change
+equals the frozen one in outline, pins and pin shapes.
 
 2. Clocks and resets
 ====================
@@ -24,13 +40,34 @@ and VSS, so each rail has a bump every 50 um in both directions.
 other. Both resets are active low and may be asserted and released
 asynchronously, because each is synchronized inside the block. A core
 reset alone keeps the tables, and a register-port reset alone leaves the
-core running.
+core running. ``rst_n`` must stay low for at least two rising edges of
+``clk``.
+
+The insertion delay and skew at each clock pin are listed in the
+following table (run T06, extracted parasitics, the flow's final report;
+the lane from run S07). The insertion delay counts from the pin to the
+clock pins of the level's own registers.
+
+==============  ========  ===================  ==========  =============
+Clock pin       Corner    Insertion, mean      Skew        Registers
+==============  ========  ===================  ==========  =============
+top ``clk``     slow      441.5 ps             57.0 ps     3,495
+top ``clk``     fast      272.4 ps             34.8 ps     3,495
+``reg_clk``     slow      155.7 ps             26.4 ps     111
+``reg_clk``     fast      90.1 ps              14.7 ps     111
+lane ``clk``    slow      233.0 ps             50.8 ps     1,386
+==============  ========  ===================  ==========  =============
+
+The lanes' registers are balanced against the top's at the slow corner,
+so that both levels' registers meet within the skew above. The port skew
+at the top, from the mean arrival to the port registers, is 25.2 ps (run
+S10).
 
 3. Timing budgets
 =================
 
-The budgets at the ports are listed in the following table. They count from
-the mean clock arrival at the block's port registers.
+The budgets at the top's ports are listed in the following table. They
+count from the mean clock arrival at the block's port registers.
 
 =============================  ===========  ============
 Ports                          Input delay  Output delay
@@ -42,9 +79,38 @@ Ports                          Input delay  Output delay
 =============================  ===========  ============
 
 The drivers are taken as BUFx4 cells and the loads as 5 fF. Every port
-that switches has a buffer in the block.
+that switches has a buffer in the block. In shift mode every port has 40%
+of the 10 ns period.
 
-4. Test
+The top takes 60% of each path across a lane's boundary, so the lane's
+inputs and outputs have 0.48 ns of the 0.8 ns period outside the lane in
+functional mode, and 40% of the period in shift mode. Flat timing across
+both levels, with each copy's extracted parasitics, checks these budgets
+against the assembled block.
+
+4. Power
+========
+
+The static IR-drop limit of 2% per rail is split as 0.4% in the lane and
+1.6% at the top, because the drops of the two levels add. The measured
+drops are 0.35% in the lane (run S07), and 1.54% on VDD and 1.597% on VSS
+at the top (run S10), which leaves the top 0.003% of the supply in hand.
+
+The drop analysis assumes bump columns every 25 um from x = 25 um,
+alternating between VDD and VSS, with a bump every 50 um in each column
+from y = 25 um and 16 um pads. Each pad feeds the four M9 straps under it
+at three heights 5 um apart, twelve points a pad, which gives 336 VDD and
+288 VSS feed points (the sign-off configuration's bump file). A bump plan
+with fewer contacts a pad, or a coarser pitch, raises the drop.
+
+SRAM power is taken as 2 mW for each 256x64, 3 mW for each 256x128 and
+5 mW for each 256x256 macro. The SRAMs have typical-only views, so the
+power figures and the drop, and every timing figure on a path through an
+SRAM, are estimates. The top's power at the slow corner on the sustained
+workload is 232.7 mW, 220.1 mW of it in the macros (lanes and SRAMs, run
+S10).
+
+5. Test
 =======
 
 There are 21 scan chains: ``scan_in[4k+3:4k]`` to ``scan_out[4k+3:4k]``
@@ -54,17 +120,28 @@ inside lane ``k``, four core chains on ``scan_in[19:16]`` and one chain on
 stage inverts the shifted data. ``scan_mode`` bypasses both reset
 synchronizers and must be low in functional operation.
 
-5. Hand-off views
+6. Hand-off views
 =================
 
-The views handed over are the GDS and LEF abstracts of both levels, the
-lane's Liberty views at the slow, typical and fast corners, the netlists,
-the extracted parasitics, the SDC of each mode and the port budgets.
-``make lane-abstract`` writes the lane's LEF and its three Liberty views
-from the routed lane, each view in a session of its own and from an SDC
-without a port driving cell, so that the clock arcs hold the lane's own
-insertion delay. The top's views come from ``make top-final``: the GDS
-with the four lane layouts merged, ``6_final.v``, ``6_final.spef`` and
-``6_final.sdc`` under ``build/lashio_srp/results/asap7/lashio_srp/base``.
-The top has no Liberty view of its own, because nothing above it is timed
-in this project.
+``make handoff`` writes the views of the lane and of the top after the
+late change into ``build/handoff``: GDS, LEF, Liberty at the slow,
+typical and fast corners, the Verilog netlist, SPEF for each corner and
+the SDC of each mode, with their SHA-256 sums. The views are listed in the
+following table.
+
+==================  ===============================================================
+View                Source
+==================  ===============================================================
+GDS                 final database, the top's with the four lanes merged
+LEF                 the final database's abstract
+Liberty             one corner a session, from the flow SDC without a port driver
+                    (lane); the changed lane's views hold ``scan_mode`` low
+Netlist             final database, without taps, fill and decap
+SPEF                extraction of the final layout; the kit has one rule set, so
+                    the three corner files hold the same parasitics
+SDC                 ``func`` and ``shift``, with the port budgets of section 3
+==================  ===============================================================
+
+The top's Liberty views are written from its functional SDC, which sets a
+BUFx4 driving cell on the inputs, so the top's input arcs include that
+driver (about 25 ps). This is not corrected yet.

@@ -237,12 +237,19 @@ buffers and in the SRAM pin channels dropped 0.8%, twice the lane's share.
 The top grid repeats the rails and the M5 and M6 straps in the band, adds
 single-track M7 straps on free tracks (one VDD and one VSS strap after a
 reserved track, every 12 tracks), M8 straps of 1.6 um on a 5 um pitch and
-an M9 strap of 12 um under each bump column. The lanes draw their power
-through the M7 and M8 straps, which with M7 pairs every 84 tracks and M8
-on a 10 um pitch dropped 4.3% at the lanes. Bump columns stand every
-25 um and alternate between VDD and VSS, so each rail has a bump every
-50 um in both directions. Each 16 um pad feeds its strap at four points
-across its width, 3 um apart. The M7 straps reach the lanes' M6 pins.
+four M9 straps of 2 um on a 4.2 um pitch under each bump column. The deck
+allows M9 at most 2 um wide, and the grid builder drops a strap closer
+than 2.2 um to its neighbour, so the four straps carry 8 um of copper
+under each 16 um pad. Two more 2 um straps stand in each 10.4 um gap
+between two columns, one for each column's net, drawn with their V8 cuts
+in the final stage, so each net has 12 um of M9 every 50 um. The M7 straps run to the core's top and bottom
+edges, so that the V7 cuts under the last M8 straps keep their end
+enclosure. The lanes draw their power through the M7 and M8 straps, which
+with M7 pairs every 84 tracks and M8 on a 10 um pitch dropped 4.3% at the
+lanes. Bump columns stand every 25 um and alternate between VDD and VSS,
+so each rail has a bump every 50 um in both directions. Each pad feeds
+each of its four straps at three heights, 5 um apart, which gives twelve
+feed points within the pad. The M7 straps reach the lanes' M6 pins.
 
 The static IR-drop limit of 2% per rail is split as 0.4% in the lane and
 1.6% at the top, because the drops of the two levels add. SRAM power is
@@ -257,7 +264,13 @@ the hub, and branches to the four lane clock pins and the hub's registers.
 The top's tree is balanced against the lane's own insertion delay, which
 the lane's timing view carries, and the flat timing check judges the
 result. SRAM clock pins are taken off the macro tree and put on the
-register tree, and trunks use a double-width rule. Clock wires are
+register tree. The top has 55 clock gates. The tree builder's own latency
+balancing put its delay buffers far from the gates, and their routed wires
+came out up to 100 ps slower than estimated, so those buffers are removed
+and each gate's branch is delayed instead by buffers beside the gate,
+until its registers meet the latest branch. Trunks use a wider rule
+(double width in the lane, triple width on the top's M6, where a vertical
+jog of a double-width wire breaks the width rule). Clock wires are
 estimated with M5 resistance.
 
 10. Late change

@@ -25,3 +25,9 @@ T04,lashio_srp,3d4adfc,6_final,-8.4,-26.7,4.6,0,0,73085.0,pins spread and kept c
 S08,lashio_srp,3d4adfc,signoff,-8.4,-26.7,4.6,0,,73085.0,top sign-off on T04 stopped during drc; structure crossings electrical slack ir fail; ir 4.3% VDD 4.7% VSS; gatesim open on the listed scan runs
 T05,lashio_srp,fe0eae3,6_final,-80.9,-1956.3,-1.3,0,0,73085.0,M7 supply pairs every 12 tracks and M8 over two thirds; repair margins 20 ps and 20% slew; detailed route 4970 to 0 in six iterations; register core launch 180 ps late behind CTS delay buffers; routed-database sizing made it worse and was removed
 S09,lashio_srp,3a95847,signoff,-80.9,-1956.3,-1.3,0,,73085.0,full top sign-off on T05 with --record: ir 1.51% VDD 1.55% VSS passes; slack and electrical fail; gatesim open on the listed scan runs
+G01,lashio_srp,8ef37fa,gatesim,,,,,,,cause of the scan-run miss: Verilator 5.046 never re-evaluates a gate fed only by pins the tests write through the virtual interface; the bench copies rst_n and scan_mode in a module process; gatesim 24 of 24 on T05
+T06,lashio_srp,30ab168,6_final,17.4,0.0,10.4,0,0,73085.0,M9 as 2 um straps (four under each pad and two in each column gap) and M7 to the core edges; fanout 24; hold margin 20; tree builder delay buffers removed and gate branches balanced at the gates; SRAM taps delayed five branches (skew 81.0 ps at global route); no slew violation
+T07,lashio_srp,30ab168,6_final,22.0,0.0,6.8,0,0,73085.0,T06 placement with the SRAMs joined before the gate branches were balanced; skew 47.3 ps final; two slew misses (336 ps); hook variant not committed, not taken
+T08,lashio_srp,30ab168,4_cts,,,,,,73085.0,copy of T07 with a second balancing pass on the legal placement; hook variant not committed; stopped: the second chain at a gate met the first chain's name
+E04,lashio_srp-eco,8ef37fa,signoff,-80.9,,-1.3,,,73085.0,top of T05 with the changed lane of E03: frozen equiv rtl levels pass; two lane rst_n setup misses from the changed lane's view with scan_mode free
+S10,lashio_srp,30ab168,signoff,17.4,0.0,10.5,0,0,73085.0,full top sign-off on T06 with --record: SIGNOFF FAIL; drc slack electrical fail only on stale pending rows; clocks: one clock pin 64.2 ps slew at TT (limit 60); ir 1.597%

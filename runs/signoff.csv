@@ -6,19 +6,19 @@ lashio_srp,bench_long_results_per_cycle,0.5
 lashio_srp,bench_results_per_cycle,1
 lashio_srp,bench_workload_end_ns,7089.2
 lashio_srp,bench_workload_start_ns,5466.8
-lashio_srp,cell_area_um2,3005.23
+lashio_srp,cell_area_um2,3127.26
 lashio_srp,core_area_um2,73085
 lashio_srp,die_area_um2,74326.1
 lashio_srp,excepted_endpoints,1428
 lashio_srp,exceptions,20
-lashio_srp,hold_slack_ns,-0.001262
+lashio_srp,hold_slack_ns,0.010527
 lashio_srp,max_delays_ns,10.8
 lashio_srp,period_ns,0.8
-lashio_srp,power_mw,232.181
-lashio_srp,setup_slack_ns,-0.080864
+lashio_srp,power_mw,232.653
+lashio_srp,setup_slack_ns,0.017442
 lashio_srp,synth_cells,14813
 lashio_srp,timed_endpoints,17760
-lashio_srp,wire_length_um,261634
+lashio_srp,wire_length_um,257448
 srp_lane,bench_cycles,9377
 srp_lane,bench_latency_cycles,23
 srp_lane,bench_long_latency_cycles,24

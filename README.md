@@ -12,60 +12,64 @@ table, and is placed four times.
 
 ![lashio_srp after routing](doc/images/lashio_srp_routed.png)
 
-The picture shows the routed top of run T05: the four lanes in the
+The picture shows the routed top of run T06: the four lanes in the
 corners, the policy SRAMs at the north of the band, the list SRAMs at the
-south, the pin spans in red, flops in green and other cells in blue. The
-routed lane (run L08) is in `doc/images/srp_lane_routed.png`.
+south, the pin spans in red and the cells in blue. The routed lane (run
+L08) is in `doc/images/srp_lane_routed.png`.
 
 ## Sign-off status
 
 The lane signs off: `signoff run signoff/srp_lane.toml` gave SIGNOFF PASS
-on the lane of run L08 (run S07, commit 97064ed), and the adjacency label
-ECO on that lane gave SIGNOFF PASS with its own configuration (run E03).
-The top is not signed off. Its open items stand in `signoff/pending` with
-their figures, and the table below gives each one.
+on the lane of run L08 (run S07, commit 97064ed), its frozen outline meets
+its die-area goal (11,453 um2, `--only lock,placement,goals` at commit
+7de1825), and the adjacency label ECO on that lane gave SIGNOFF PASS with
+its own configuration (run E03).
 
-The top's last full sign-off run (S09 on the top of run T05, commit
-3a95847) closed with SIGNOFF FAIL: 25 checks passed, drc, slack and
-electrical failed, and the gate simulation was open on its listed scan
-runs. Setup misses by 80.9 ps in the register core, where the tree
-builder's latency-balancing delay buffers put the launch registers 180 ps
-behind the capture registers, hold misses by 1.3 ps at two scan inputs,
-and 60 to 67 pins per corner exceed the slew limit. The deck found the M9 straps under the bumps at 12 um against a
-2 um maximum and 89 V7 cuts without end enclosure at the ends of the M7
-supply straps. Static IR drop now passes at 1.51% and 1.55% against 1.6%.
+The top is not signed off. Its last full run (S10 on the top of run T06,
+commit 30ab168) closed with SIGNOFF FAIL on one item: one register clock
+pin at 64.2 ps of slew at the typical corner against 60 ps. Setup, hold,
+slew, DRC and IR drop, which S09 missed, all passed: setup +17.4 ps, hold
++10.5 ps, no pin over the slew limit, no marker of a judged DRC rule, and
+1.597% of drop against 1.6%. The top after the late change (run E05, the
+same top with the changed lane) missed on the same clock pin only. The
+flat timing check missed hold by 6.2 ps at three input paths at the fast
+corner. A route ECO for both misses is being run; the open items stand
+in `signoff/pending` with their figures.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are listed in
 `runs/runs.csv`, with a record of each in `runs/`, and the recorded
-sign-off figures of each level and of the ECO in `runs/signoff.csv`. Figures on paths through the
-SRAMs rest on their typical-only timing views and are estimates.
+sign-off figures of each level and of the ECO in `runs/signoff.csv`.
+Figures on paths through the SRAMs, and power and IR drop, rest on the
+SRAMs' typical-only views and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, lane sign-off | no negative slack, both modes, every corner | setup +32.7 ps, hold +9.6 ps (36 of 36 items) | S07 on L08 |
-| Core clock, top sign-off | no negative slack, both modes, every corner | setup -80.9 ps (SS, func, 58 endpoints), hold -1.3 ps (FF, 2 endpoints): open | S09 on T05 |
-| DRC, top | no marker beyond a stock block's | M9.W.5 13, V7.M7.EN.1 89, M6.W.3 2 (157 of 782 windows): open | S09 on T05 |
-| Top slew | at most 0.32 ns | 67 pins over at SS, worst 0.428 ns: open | S09 on T05 |
-| Flat timing across both levels | no negative slack | top setup -80.9 ps, hold -1.3 ps; inside the lanes setup +52.1 ps, hold +9.6 ps: open | own checks on T05 |
+| Core clock, top sign-off | no negative slack, both modes, every corner | setup +17.4 ps, hold +10.5 ps (36 of 36 items) | S10 on T06 |
+| Top clock pins | slew at most 60 ps | 64.2 ps at one of 3,606 pins (TT): open | S10 on T06 |
+| DRC, top | no marker beyond a stock block's | none (157 of 782 windows) | S10 on T06 |
+| Top slew | at most 0.32 ns | no pin over | S10 on T06 |
+| Flat timing across both levels | no negative slack, both modes, slow and fast | setup +17.4 ps top, +25.2 ps in the lanes; hold -6.2 ps at 3 top inputs (fast): open | own checks on T06 |
 | Lane clock tree | -- | 233.0 ps mean insertion, 50.8 ps skew, 23.6 ps port skew (SS) | S07 |
-| Top clock tree | balanced to the lanes' insertion | 460.5 ps mean insertion, 149.5 ps skew (slow); lanes' registers within 6 ps of the top's mean after the tree | T05 |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.35%; top 1.51% VDD, 1.55% VSS | S07, S09 on T05 |
-| Sustained four-SID workload | 1 result per cycle | 1.0 | bench `test=workload`, S07 |
-| Latency, up to four SIDs | at most 24 cycles | 23 | bench `test=workload`, S07 |
-| Long lists | 0.5 per cycle, at most 25 cycles | 0.5, 24 | bench `test=long`, S07 |
-| Mutants caught | 26 of 30, 14 of 20 | lane 29 and 19, top 30 and 19 | S07, S09 |
-| Coverage | 90% lines and branches | lane 100% and 100%, top 99.3% and 99.1% | S07, S09 |
-| SLVT share | at most 28% of cells | lane 0.6%, top 1.6% | own checks on T05 |
+| Top clock tree | balanced to the lanes' insertion | 441.5 ps mean insertion, 57.0 ps skew, 25.2 ps port skew (SS) | T06, S10 |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.35%; top 1.54% VDD, 1.597% VSS | S07, S10 |
+| Sustained four-SID workload | 1 result per cycle | 1.0 | bench `test=workload`, S10 |
+| Latency, up to four SIDs | at most 24 cycles | 23 | bench `test=workload`, S10 |
+| Long lists | 0.5 per cycle, at most 25 cycles | 0.5, 24 | bench `test=long`, S10 |
+| Mutants caught | 26 of 30, 14 of 20 | lane 29 and 20, top 30 and 20 | M01, S10 |
+| Coverage | 90% lines and branches | lane 100% and 100%, top 99.3% and 99.1% | M01, S10 |
+| SLVT share | at most 28% of cells | lane 0.6%, top 1.6% | own checks on T06 |
 | Lane starting utilization | 52% | 52.0% (55.1% at sign-off) | own checks, S07 |
-| Plain top channels | at most 12 um | 11.59 um widest | own checks on T05 |
-| Reserved M7 tracks | every third track free | 1,739 of 1,739 blocked, no strap or signal on one | own checks on T05 |
-| No unknown control output after reset | none | none (four-state Icarus run) | own checks on T05 |
-| Scan chains | 21, unbroken | 21 chains shift 9,142 flops | own checks on T05 |
-| Late change (ECO) | equivalent, outline and pins frozen | 0 frozen items changed, 1,386 of 1,386 registers proved, SIGNOFF PASS | E03 |
-| Lane cells | 20,000 planned | 4,734 synthesized, 6,744 placed | S07 |
-| Top cells, own | 16,000 planned | 14,813 synthesized, 20,405 placed | S09 |
+| Plain top channels | at most 12 um | 11.59 um widest | own checks on T06 |
+| Reserved M7 tracks | every third track free | 1,739 of 1,739 blocked, no strap or signal on one | own checks on T06 |
+| Outlines (frozen) | lane 11,453 um2, top 74,327 um2 | 11,452.7 and 74,326.1 um2 | goals, S10 |
+| No unknown control output after reset | none | none (four-state Icarus run) | own checks on T06 |
+| Scan chains | 21, unbroken | 21 chains shift 9,142 flops | own checks on T06 |
+| Late change (ECO) | equivalent, outline and pins frozen | lane: 0 frozen items changed, 1,386 of 1,386 registers proved, SIGNOFF PASS; top: frozen 25 of 25, only the clock pin above open | E03, E05 |
+| Lane size | 4,762 cells (corrected size, specification section 6) | 4,734 synthesized, 6,744 placed | S07 |
+| Top size, own cells | 14,874 cells (corrected size, specification section 6) | 14,813 synthesized, 22,311 placed | S10, T06 |
 
 ## Status
 
@@ -76,36 +80,40 @@ outlines are 109.89 x 104.22 um (11,452.7 um2) for the lane and
 Closed:
 - Specification, interface, review table and integration notes in `doc/`,
   the RTL of both levels at full size, the reference model and the
-  self-checking testbench. Coverage and mutants run in CI.
-- The lane from RTL to GDS, LEF and its three timing views (each written in
-  a session of its own), signed off (S07).
+  self-checking testbench. Coverage and mutants run in CI; each control
+  group catches 20 of 20 mutants (M01).
+- The lane from RTL to GDS, LEF and its three timing views (each written
+  in a session of its own), signed off (S07).
 - The adjacency label ECO on the signed-off lane, signed off with its own
-  configuration (E03, `doc/eco_note.rst`).
-- The top from RTL to GDS with the four lanes (T05), and the full
-  sign-off run at each level.
-- The project's own checks (`make own-checks`): four-state reset, scan
-  shift through every chain, the test-mode reset bypass on the netlists,
-  flat timing with extracted parasitics at both levels, and the design
-  targets. Each is shown failing on a bad input by
-  `make own-checks-selftest`.
+  configuration (E03, `doc/eco_note.rst`), and the top reassembled with
+  the changed lane and its views (E05, `make eco-top`).
+- The top from RTL to GDS with the four lanes (T06): setup, hold, slew,
+  DRC and IR drop of S09 closed at their causes (runs T06 and S10).
+- The gate simulation's scan run, once listed as a fault of the tool: the
+  cause is Verilator's scheduling of a gate fed only by pins that the
+  tests write through the virtual interface, and the testbench now drives
+  those pins from a process of its top module (G01).
+- The project's own checks (`make own-checks`, and `make own-checks-eco`
+  on the design after the change): four-state reset, scan shift through
+  every chain, the test-mode reset bypass on the netlists, flat timing with
+  extracted parasitics at both levels, the design targets, and after the
+  change the lane's LEF against the frozen one and the lane's layout in
+  the top's GDS. Each is shown failing on a bad input by
+  `make own-checks-selftest` and `make own-checks-eco-selftest`.
+- `make handoff` and `doc/integration.rst`.
 
 Open:
-- Top setup (-80.9 ps), hold (-1.3 ps) and slew (67 pins over 0.32 ns),
-  from S09 on T05 and the same in flat timing. The register core's launch
-  registers stand behind three latency-balancing delay buffers of the tree
-  builder. A setup repair on the routed database was tried and made timing
-  worse, so it was removed (T05). T04, before the supply grid change, missed
-  setup by 8.4 ps, and its IR drop was 4.3% and 4.7% (S08).
-- Top DRC (S09): M9 straps wider than the deck's 2 um, V7 end enclosure at
-  the M7 supply strap ends, and two M6 width markers. The grid must be
-  redrawn and the top run again.
-- The sign-off command's gate simulation of the scan run fails on the top's
-  netlists, while a scratch build of the same netlist under the same
-  Verilator showed a NOR2 with inputs 1 and 0 at output 1 (S06). This is
-  listed as a fault of the tool, and the project's `scan_reset` check in
-  Icarus stands in for it and passes on both netlists.
-- The top reassembled with the changed lane and signed off again after the
-  ECO; the changed lane's timing views are not written yet.
+- The top's clock pin slew at the typical corner (S10, E05) and the flat
+  timing hold misses at three inputs (own checks on T06). A scripted
+  route ECO that buffers every clock pin farther than 60 um from its leaf
+  buffer and delays input paths with less than 20 ps of hold on the
+  extracted top was still routing at this commit, so it is not part of
+  it.
+- The top's IR drop passes with 0.003% of the supply in hand.
+- The top's Liberty views include the BUFx4 driver of its functional SDC
+  at every input.
+- Release 1.0: `make signoff` from a clean checkout and `signoff run
+  --release` at each level have not been run.
 
 ## Building and testing
 
@@ -121,12 +129,15 @@ at both levels and its early constraint check on the placed lane and the
 synthesized top, and holds the placed lane to the floorplan.
 
 Other targets: `make lane-synth lane-place lane-cts lane-grt lane-route
-lane-final lane-abstract`, the same with `top-`, `make bumps`,
-`make eco-gds eco-signoff` (`eco/eco.mk`), `make own-checks`, and
-`make signoff`, which rebuilds every level to GDS, runs the own checks,
-the sign-off command at both levels and then the ECO with its sign-off
-configuration. Results go to `build/`, which every target can rebuild from
-the committed files. `NUM_CORES` sets the thread count (default 8).
+lane-final lane-abstract`, the same with `top-`, `make bumps`, `make
+eco-gds eco-signoff eco-views eco-top eco-top-views eco-top-signoff`
+(`eco/eco.mk`), `make own-checks own-checks-eco`, `make handoff`
+(`eco/handoff.mk`, into `build/handoff`), and `make signoff`, which
+rebuilds every level to GDS, runs the own checks, the sign-off command at
+both levels, the ECO with its sign-off configuration, and the top after
+the change with its own checks and configuration. Results go to `build/`,
+which every target can rebuild from the committed files. `NUM_CORES` sets
+the thread count (default 8).
 
 ## Layout of the repository
 
@@ -137,7 +148,7 @@ the committed files. `NUM_CORES` sets the thread count (default 8).
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (`flow`, `func`, `shift`) |
 | `flow/` | flow library and the settings, floorplan, power-grid, clock and ECO scripts of each block |
-| `eco/` | patches of the late change and its make targets |
+| `eco/` | patches of the late change, its make targets and the hand-off target |
 | `signoff/` | sign-off configurations, locked limits, bump feed points and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `scripts/` | the project's own checks, the bump point generator and the layout picture |
