@@ -31,4 +31,4 @@ T07,lashio_srp,30ab168,6_final,22.0,0.0,6.8,0,0,73085.0,T06 placement with the S
 T08,lashio_srp,30ab168,4_cts,,,,,,73085.0,copy of T07 with a second balancing pass on the legal placement; hook variant not committed; stopped: the second chain at a gate met the first chain's name
 E04,lashio_srp-eco,8ef37fa,signoff,-80.9,,-1.3,,,73085.0,top of T05 with the changed lane of E03: frozen equiv rtl levels pass; two lane rst_n setup misses from the changed lane's view with scan_mode free
 S10,lashio_srp,30ab168,signoff,17.4,0.0,10.5,0,0,73085.0,full top sign-off on T06 with --record: SIGNOFF FAIL; drc slack electrical fail only on stale pending rows; clocks: one clock pin 64.2 ps slew at TT (limit 60); ir 1.597%
-E05,lashio_srp-eco,ded5b39,signoff,17.4,0.0,10.5,0,0,73085.0,top of T06 with the changed lane of E03 and --record: SIGNOFF FAIL on the S10 clock pin only (29 passed); frozen 25 of 25; ir 1.597%
+E05,lashio_srp-eco,ded5b39,signoff,17.4,0.0,10.5,0,0,73085.0,top of T06 with the changed lane of E03 and --record: SIGNOFF FAIL on the S10 clock pin only (29 passed); frozen 25 of 25; ir 1.598%
