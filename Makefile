@@ -265,10 +265,19 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 # Filler cells and metal fill
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/fill.hash: $(TOP_STAMPS)/route.done FORCE
-	@$(HASH) $@ "" $(TOP_STAMPS)/route.hash
+	@$(HASH) $@ "" $(TOP_STAMPS)/route.hash flow/lashio_srp/route_eco.tcl $(TOP_SDC)
 
+# The routed top's last repairs, timed in a session of their own and made in
+# a second one (flow/lashio_srp/route_eco.tcl)
 $(TOP_STAMPS)/fill.done: $(TOP_STAMPS)/fill.hash
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
+	rm -f $(TOP_RESULTS)/route_eco_hold.txt
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/lashio_srp/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_route_eco_times ROUTE_ECO_STEP=times
+	test -f $(TOP_RESULTS)/route_eco_hold.txt
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/lashio_srp/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_route_eco ROUTE_ECO_STEP=apply
+	grep -q FLW-0974 $(TOP_LOGS)/6_1_route_eco.log
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -268,7 +268,10 @@ register tree. The top has 55 clock gates. The tree builder's own latency
 balancing put its delay buffers far from the gates, and their routed wires
 came out up to 100 ps slower than estimated, so those buffers are removed
 and each gate's branch is delayed instead by buffers beside the gate,
-until its registers meet the latest branch. Trunks use a wider rule
+until its registers meet the latest branch. On the routed top, a register
+clock pin more than 60 um from its leaf buffer gets a buffer halfway along
+the wire, because the tree builder clusters a few registers with a distant
+leaf. Trunks use a wider rule
 (double width in the lane, triple width on the top's M6, where a vertical
 jog of a double-width wire breaks the width rule). Clock wires are
 estimated with M5 resistance.
