@@ -24,6 +24,8 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 }
 
+# A new cell and its net never share a name, because the parasitics of such
+# a net were lost (run S01)
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -122,7 +124,7 @@ foreach entry $far {
   set source [$pin getNet]
   set name [string map [list . _ / _ "\[" _ "\]" _ "\\" "" "\$" _] [[$pin getInst] getName]]
   set buffer [odb::dbInst_create $block $master "${name}_clock_eco"]
-  set net [odb::dbNet_create $block "${name}_clock_eco"]
+  set net [odb::dbNet_create $block "${name}_clock_eco_net"]
   $net setSigType CLOCK
   $pin disconnect
   [$buffer findITerm A] connect $source
@@ -143,7 +145,7 @@ foreach entry $hold_pins {
   for {set index 0} {$index < $count} {incr index} {
     set source [$pin getNet]
     set buffer [odb::dbInst_create $block $hold_master "${name}_hold_eco_$index"]
-    set net [odb::dbNet_create $block "${name}_hold_eco_$index"]
+    set net [odb::dbNet_create $block "${name}_hold_eco_net_$index"]
     $pin disconnect
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
