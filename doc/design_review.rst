@@ -108,9 +108,9 @@ plan. A covering test marked *planned* has not run yet.
        widened under the bumps, and the limit is split as 0.4% in the lane
        and 1.6% at the top.
      - ``ir`` at both levels against the limits: 0.35% in the lane (run
-       S07), 1.54% on VDD and 1.597% on VSS at the top (run S10), after
-       the top's M7 and M8 straps were made denser (run T05) and M9 was
-       redrawn (R9a)
+       S07), 1.54% on VDD and 1.597% on VSS at the top (runs S10 and
+       S12), after the top's M7 and M8 straps were made denser (run T05)
+       and M9 was redrawn (R9a)
    * - R9a
      - The R9 fix widened M9 to 12 um under the bumps, and the deck allows
        M9 at most 2 um wide (M9.W.5 at 13 places in run S09).
@@ -120,7 +120,7 @@ plan. A covering test marked *planned* has not run yet.
        heights, and two more 2 um straps stand in each gap between
        columns. The drop is checked again against 1.6%.
      - top ``drc`` and ``ir``: no marker of a judged rule, and 1.54% and
-       1.597% of drop (run S10)
+       1.597% of drop (runs S10 and S12)
    * - S1
      - The plan does not say when a write is acknowledged. Acknowledged at
        its slot, a core reset before its SRAM edge loses an acknowledged

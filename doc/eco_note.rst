@@ -67,7 +67,7 @@ Liberty views, written one corner a session, time the top.
 
 The checks of the change are listed in the following table. The top rows
 come from the full sign-off run of ``lashio_srp-eco`` on the top of run
-T06 with the lane of run E03 (run E05), and from ``make own-checks-eco``
+T09 with the lane of run E03 (run E06), and from ``make own-checks-eco``
 on the same databases.
 
 =================================  ============================================  ==========
@@ -79,13 +79,11 @@ Lane frozen items                  0 changes, 7 of 7 items                      
 Lane sign-off                      SIGNOFF PASS, setup +32.7 ps, hold +9.1 ps    E03
 Lane LEF against the frozen LEF    equal in outline, 135 pins, 171 pin shapes    own check
 Lane layout in the top's GDS       equal to the changed lane's GDS, 4 copies     own check
-Top frozen items                   0 changes, 25 of 25 items                     E05
-Top equiv, rtl, bench, gatesim     all pass                                      E05
-Top slack, electrical, IR drop     all pass                                      E05
-Flat timing inside the lanes       setup +25.4 ps, hold +9.5 ps                  own check
-Top sign-off                       one clock pin at 64.2 ps of slew at the       E05
-                                   typical corner (limit 60 ps), as before the
-                                   change (run S10)
+Top frozen items                   0 changes, 25 of 25 items                     E06
+Top equiv, rtl, bench, gatesim     all pass                                      E06
+Flat timing, both modes            setup +17.4 ps, hold +0.7 ps at the top;      own check
+                                   setup +25.3 ps, hold +9.5 ps in the lanes
+Top sign-off                       SIGNOFF PASS, 30 checks passed                E06
 =================================  ============================================  ==========
 
 The changed lane's Liberty views hold ``scan_mode`` low. Written with it

@@ -27,7 +27,7 @@ reserved M7 tracks. The block routes signals on M2 to M7, and M8 and M9
 carry power only. Every third M7 track over the whole outline is left free
 for the chip's own routes, counted from the first M7 track of the outline:
 the 1,739 reserved tracks carry no strap and no signal of the block (own
-design-target check on T06).
+design-target check on T09).
 
 The lane's signal pins are on M4 along its east edge, towards its south
 end, and its supply pins are its M6 straps. Its LEF after the late change
@@ -44,24 +44,24 @@ core running. ``rst_n`` must stay low for at least two rising edges of
 ``clk``.
 
 The insertion delay and skew at each clock pin are listed in the
-following table (run T06, extracted parasitics, the flow's final report;
+following table (run T09, extracted parasitics, the flow's final report;
 the lane from run S07). The insertion delay counts from the pin to the
 clock pins of the level's own registers.
 
 ==============  ========  ===================  ==========  =============
 Clock pin       Corner    Insertion, mean      Skew        Registers
 ==============  ========  ===================  ==========  =============
-top ``clk``     slow      441.5 ps             57.0 ps     3,495
+top ``clk``     slow      441.6 ps             56.9 ps     3,495
 top ``clk``     fast      272.4 ps             34.8 ps     3,495
 ``reg_clk``     slow      155.7 ps             26.4 ps     111
-``reg_clk``     fast      90.1 ps              14.7 ps     111
+``reg_clk``     fast      90.2 ps              14.8 ps     111
 lane ``clk``    slow      233.0 ps             50.8 ps     1,386
 ==============  ========  ===================  ==========  =============
 
 The lanes' registers are balanced against the top's at the slow corner,
 so that both levels' registers meet within the skew above. The port skew
-at the top, from the mean arrival to the port registers, is 25.2 ps (run
-S10).
+at the top, from the mean arrival to the port registers, is 24.7 ps (run
+S12).
 
 3. Timing budgets
 =================
@@ -94,7 +94,7 @@ against the assembled block.
 The static IR-drop limit of 2% per rail is split as 0.4% in the lane and
 1.6% at the top, because the drops of the two levels add. The measured
 drops are 0.35% in the lane (run S07), and 1.54% on VDD and 1.597% on VSS
-at the top (run S10), which leaves the top 0.003% of the supply in hand.
+at the top (run S12), which leaves the top 0.003% of the supply in hand.
 
 The drop analysis assumes bump columns every 25 um from x = 25 um,
 alternating between VDD and VSS, with a bump every 50 um in each column
@@ -108,7 +108,7 @@ SRAM power is taken as 2 mW for each 256x64, 3 mW for each 256x128 and
 power figures and the drop, and every timing figure on a path through an
 SRAM, are estimates. The top's power at the slow corner on the sustained
 workload is 232.7 mW, 220.1 mW of it in the macros (lanes and SRAMs, run
-S10).
+S12).
 
 5. Test
 =======

@@ -32,3 +32,7 @@ T08,lashio_srp,30ab168,4_cts,,,,,,73085.0,copy of T07 with a second balancing pa
 E04,lashio_srp-eco,8ef37fa,signoff,-80.9,,-1.3,,,73085.0,top of T05 with the changed lane of E03: frozen equiv rtl levels pass; two lane rst_n setup misses from the changed lane's view with scan_mode free
 S10,lashio_srp,30ab168,signoff,17.4,0.0,10.5,0,0,73085.0,full top sign-off on T06 with --record: SIGNOFF FAIL; drc slack electrical fail only on stale pending rows; clocks: one clock pin 64.2 ps slew at TT (limit 60); ir 1.597%
 E05,lashio_srp-eco,ded5b39,signoff,17.4,0.0,10.5,0,0,73085.0,top of T06 with the changed lane of E03 and --record: SIGNOFF FAIL on the S10 clock pin only (29 passed); frozen 25 of 25; ir 1.598%
+T09,lashio_srp,4ad51ff,6_final,17.4,0.0,0.7,0,0,73085.0,route ECO on the filled database of T06: 3 clock buffers for pins 66 to 82 um from their leaf buffers and 4 delay buffers at inputs with under 20 ps of hold; route 128 then 0 markers; new nets renamed apart from their cells and the final stage run again
+S11,lashio_srp,4ad51ff,signoff,17.4,0.0,,0,,73085.0,sign-off on T09 stopped after its timing and layout checks: slack clocks electrical parasitics ir pass; clocks failed only on the pending row removed during the run
+S12,lashio_srp,4ad51ff,signoff,17.4,0.0,0.7,0,0,73085.0,full top sign-off on T09 with --record: SIGNOFF PASS (29 passed); clock slew 47.5 ps; skew 56.9 ps; ir 1.597%; own checks all pass
+E06,lashio_srp-eco,4ad51ff,signoff,17.4,0.0,0.7,0,0,73085.0,top of T09 with the changed lane of E03 and --record: SIGNOFF PASS (30 passed); frozen 25 of 25; own checks after the change all pass; make handoff built

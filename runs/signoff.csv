@@ -6,19 +6,19 @@ lashio_srp,bench_long_results_per_cycle,0.5
 lashio_srp,bench_results_per_cycle,1
 lashio_srp,bench_workload_end_ns,7089.2
 lashio_srp,bench_workload_start_ns,5466.8
-lashio_srp,cell_area_um2,3127.26
+lashio_srp,cell_area_um2,3127.86
 lashio_srp,core_area_um2,73085
 lashio_srp,die_area_um2,74326.1
 lashio_srp,excepted_endpoints,1428
 lashio_srp,exceptions,20
-lashio_srp,hold_slack_ns,0.010527
+lashio_srp,hold_slack_ns,0.000716
 lashio_srp,max_delays_ns,10.8
 lashio_srp,period_ns,0.8
-lashio_srp,power_mw,232.653
-lashio_srp,setup_slack_ns,0.017442
+lashio_srp,power_mw,232.664
+lashio_srp,setup_slack_ns,0.017422
 lashio_srp,synth_cells,14813
 lashio_srp,timed_endpoints,17760
-lashio_srp,wire_length_um,257448
+lashio_srp,wire_length_um,257495
 lashio_srp-eco,bench_cycles,9377
 lashio_srp-eco,bench_latency_cycles,23
 lashio_srp-eco,bench_long_latency_cycles,24
@@ -26,19 +26,19 @@ lashio_srp-eco,bench_long_results_per_cycle,0.5
 lashio_srp-eco,bench_results_per_cycle,1
 lashio_srp-eco,bench_workload_end_ns,7089.2
 lashio_srp-eco,bench_workload_start_ns,5466.8
-lashio_srp-eco,cell_area_um2,3127.26
+lashio_srp-eco,cell_area_um2,3127.86
 lashio_srp-eco,core_area_um2,73085
 lashio_srp-eco,die_area_um2,74326.1
 lashio_srp-eco,excepted_endpoints,1428
 lashio_srp-eco,exceptions,20
-lashio_srp-eco,hold_slack_ns,0.010527
+lashio_srp-eco,hold_slack_ns,0.000716
 lashio_srp-eco,max_delays_ns,10.8
 lashio_srp-eco,period_ns,0.8
-lashio_srp-eco,power_mw,232.69
-lashio_srp-eco,setup_slack_ns,0.017442
+lashio_srp-eco,power_mw,232.701
+lashio_srp-eco,setup_slack_ns,0.017422
 lashio_srp-eco,synth_cells,14813
 lashio_srp-eco,timed_endpoints,17760
-lashio_srp-eco,wire_length_um,257448
+lashio_srp-eco,wire_length_um,257495
 srp_lane,bench_cycles,9377
 srp_lane,bench_latency_cycles,23
 srp_lane,bench_long_latency_cycles,24
