@@ -32,9 +32,10 @@ after the late change:
 The lane's frozen outline meets its die-area goal (11,453 um2,
 `--only lock,placement,goals` at commit 7de1825). The project's own
 checks pass on both designs (`make own-checks` and `make own-checks-eco`
-on T09), flat timing included. Release 1.0 is not declared: `make
-signoff` has not been run end to end from a clean checkout, and `signoff
-run --release` has not been run at either level.
+on T09), flat timing included. `signoff run --release` gave SIGNOFF
+PASS on the same databases with all four configurations (run R01, commit
+79af8ac). Release 1.0 is not declared, because `make signoff` has not
+been run end to end from a clean checkout.
 
 ## Targets and results
 
@@ -110,8 +111,8 @@ Closed:
 - `make handoff` (built from T09 and E03) and `doc/integration.rst`.
 
 Open:
-- Release 1.0: `make signoff` from a clean checkout and `signoff run
-  --release` at each level have not been run.
+- Release 1.0: `make signoff` from a clean checkout has not been run, so
+  the release bars (R01) were judged on databases built stage by stage.
 - The top's IR drop passes with 1.54% VDD, 1.597% VSS_MARGIN of the supply in hand, and
   its worst hold path (+0.7 ps) is a scan input.
 - The top's Liberty views include the BUFx4 driver of its functional SDC
