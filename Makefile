@@ -310,23 +310,25 @@ include eco/handoff.mk
 # Sign-off
 # ============================================================================
 # Both levels to GDS, the project's own checks, then the sign-off command at
-# each level, the lane first, because the top's levels check reads its run.
-# The ECO follows on the routed lane, with its own configuration, and then
-# the top reassembled with the changed lane, its own checks first. Every step
-# runs even when an earlier one fails, and the target fails if any did.
+# each level, before and after the late change, by scripts/signoff_steps.sh:
+# the lane's sign-off and the change on the routed lane run beside the top's
+# flow, and the two top-level sign-off runs side by side once the top is
+# routed, each after its own checks. Every step runs even when an earlier
+# one fails, and the target fails if any did or could not run. The release
+# run adds the release bars: make signoff SIGNOFF_FLAGS=--release
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
 
-signoff: lane-final lane-abstract top-final bumps
-	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/srp_lane.toml || status=1; \
-	signoff run signoff/lashio_srp.toml || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
-	$(MAKE) --no-print-directory eco-top-signoff || status=1; \
-	exit $$status
+SIGNOFF_FLAGS ?=
+# Cores of each sign-off run: beside the top's flow, and side by side after it
+SIGNOFF_SIDE_CORES ?= 4
+SIGNOFF_PAIR_CORES ?= 6
+
+signoff: lane-final lane-abstract
+	MAKE_CMD='$(MAKE)' BUILD_DIR=$(BUILD_DIR) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' \
+	  SIDE_CORES=$(SIGNOFF_SIDE_CORES) PAIR_CORES=$(SIGNOFF_PAIR_CORES) \
+	  bash scripts/signoff_steps.sh $(BUILD_DIR)/signoff/steps
 
 # ============================================================================
 # Continuous integration

@@ -196,12 +196,15 @@ $(ECO_STAMPS)/top_views.done: $(ECO_STAMPS)/top_views.hash
 # ----------------------------------------------------------------------------
 # Sign-off checks that judge the change
 # ----------------------------------------------------------------------------
+SIGNOFF_CORES ?= $(ECO_CORES)
+SIGNOFF_FLAGS ?=
+
 eco-signoff: $(ECO_STAMPS)/gds.done
-	signoff run signoff/srp_lane_eco.toml -j $(ECO_CORES) --out $(BUILD_DIR)/signoff/srp_lane_eco
+	signoff run signoff/srp_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/srp_lane_eco
 
 # The top's levels check reads the changed lane's run of eco-signoff
 eco-top-signoff: $(ECO_STAMPS)/top.done
-	signoff run signoff/lashio_srp_eco.toml -j $(ECO_CORES) --out $(BUILD_DIR)/signoff/lashio_srp_eco
+	signoff run signoff/lashio_srp_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/lashio_srp_eco
 
 # The own checks of the reassembled top need its folder and the lane's
 # views. Their floorplan check also reads the synthesized database beside

@@ -45,7 +45,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # ----------------------------------------------------------------------------
 # Port drive and load
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The top's timing views are written without a port driver, because
+# write_timing_model would count it into every arc
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set core_arrival     [at_mean_arrival clk]

@@ -141,7 +141,13 @@ eco-gds eco-signoff eco-views eco-top eco-top-views eco-top-signoff`
 (`eco/handoff.mk`, into `build/handoff`), and `make signoff`, which
 rebuilds every level to GDS, runs the own checks, the sign-off command at
 both levels, the ECO with its sign-off configuration, and the top after
-the change with its own checks and configuration. Results go to `build/`,
+the change with its own checks and configuration. Its steps
+(`scripts/signoff_steps.sh`) run side by side where their inputs allow:
+the lane's sign-off and the ECO beside the top's flow, then the two top
+sign-off runs together; each step's log and exit status go to
+`build/signoff/steps`, and the target fails if any step failed or could
+not run. `make signoff SIGNOFF_FLAGS=--release` applies the release bars
+to every sign-off run. Results go to `build/`,
 which every target can rebuild from the committed files. `NUM_CORES` sets
 the thread count (default 8).
 
