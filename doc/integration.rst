@@ -134,14 +134,17 @@ View                Source
 ==================  ===============================================================
 GDS                 final database, the top's with the four lanes merged
 LEF                 the final database's abstract
-Liberty             one corner a session, from the flow SDC without a port driver
-                    (lane); the changed lane's views hold ``scan_mode`` low
+Liberty             one corner a session, from the flow SDC without a port driver;
+                    the changed lane's views hold ``scan_mode`` low
 Netlist             final database, without taps, fill and decap
 SPEF                extraction of the final layout; the kit has one rule set, so
                     the three corner files hold the same parasitics
 SDC                 ``func`` and ``shift``, with the port budgets of section 3
 ==================  ===============================================================
 
-The top's Liberty views are written from its functional SDC, which sets a
-BUFx4 driving cell on the inputs, so the top's input arcs include that
-driver (about 25 ps). This is not corrected yet.
+The top's Liberty views, like the lane's, are written from its functional
+SDC without the BUFx4 port driver, because the timing model writer counts
+a port driver into every arc. Written with the driver, the top's arcs were
+up to 28 ps longer or shorter at the slow corner and 12 ps at the fast one
+(views of the top after the change from T09, before and after commit
+7f8c6f6).

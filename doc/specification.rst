@@ -304,3 +304,14 @@ Level           Outline (die)        Die area      Core area
 ``srp_lane``    109.89 x 104.22 um   11,452.7 um2  10,994.9 um2
 ``lashio_srp``  333.90 x 222.60 um   74,326.1 um2  73,128.8 um2
 ==============  ===================  ============  ============
+
+12. Release 1.0
+===============
+
+Release 1.0 is commit 7f8c6f6. From a clean checkout of it with an empty
+build folder, ``make signoff`` with the release bars rebuilt both levels,
+the late change and the reassembled top, and gave SIGNOFF PASS at the
+lane, the top, the lane after the change and the top after the change
+(run R02), with every own check passing at both levels before and after
+the change. The rebuilt layouts equal the signed-off ones (L08, E03 and
+T09), within the frozen outlines of section 11.

@@ -37,3 +37,4 @@ S11,lashio_srp,4ad51ff,signoff,17.4,0.0,,0,,73085.0,sign-off on T09 stopped afte
 S12,lashio_srp,4ad51ff,signoff,17.4,0.0,0.7,0,0,73085.0,full top sign-off on T09 with --record: SIGNOFF PASS (29 passed); clock slew 47.5 ps; skew 56.9 ps; ir 1.597%; own checks all pass
 E06,lashio_srp-eco,4ad51ff,signoff,17.4,0.0,0.7,0,0,73085.0,top of T09 with the changed lane of E03 and --record: SIGNOFF PASS (30 passed); frozen 25 of 25; own checks after the change all pass; make handoff built
 R01,all,79af8ac,release,,,,,,,signoff --release on L08 E03 T09 and T09 with E03: SIGNOFF PASS with all four configurations (29 30 30 31 passed); make signoff from a clean checkout not run
+R02,all,7f8c6f6,release,17.4,0.0,0.7,0,0,73085.0,make signoff SIGNOFF_FLAGS=--release from a clean checkout with an empty build/ (170 min): SIGNOFF PASS at all four configurations (29 30 30 31 passed); own checks 10/10 and 12/12; layouts equal to L08 E03 T09; make handoff built

@@ -72,7 +72,16 @@ for name in top_flow lane_signoff lane_eco_signoff eco_top own_checks top_signof
     own_checks_eco top_eco_signoff; do
   if [ -f "$logs/$name.rc" ]; then
     rc=$(cat "$logs/$name.rc")
-    verdict=$(grep -a -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$logs/$name.log" | tail -1)
+    case $name in
+      own_checks*)
+        # The own checks' summary starts at its last heading; the bench run
+        # inside them is no sign-off, so its verdict is not shown
+        verdict=$(awk '/^Own checks$/ { pass = 0; fail = 0 }
+          /^CHECK [^ ]+ PASS/ { pass++ } /^CHECK [^ ]+ FAIL/ { fail++ }
+          END { printf "%d own checks passed, %d failed", pass, fail }' "$logs/$name.log") ;;
+      *)
+        verdict=$(grep -a -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$logs/$name.log" | tail -1) ;;
+    esac
     if [ "$rc" = 0 ]; then echo "STEP $name PASS ${verdict}"; else echo "STEP $name FAIL exit $rc ${verdict}"; status=1; fi
   else
     echo "STEP $name FAIL did not run: an input could not be made"

@@ -19,23 +19,29 @@ L08) is in `doc/images/srp_lane_routed.png`.
 
 ## Sign-off status
 
-Both levels are signed off by the machine's `signoff` command, before and
-after the late change:
+Release 1.0 is declared at commit 7f8c6f6. From a clean checkout of that
+commit with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` ran
+once end to end in 170 minutes (run R02): it rebuilt both levels, the
+late change and the reassembled top, ran the own checks at both levels
+before and after the change, and gave SIGNOFF PASS with the release bars
+on all four configurations; `make handoff` then built every view. The
+rebuilt layouts equal the signed-off ones of L08, E03 and T09, and R02
+gave the same slack, skew, slew, IR drop, power, mutant, coverage, size
+and own-check figures as the runs that the table below names (compared
+in the record of R02).
 
 | Level | Configuration | Database | Verdict | Run |
 |---|---|---|---|---|
-| `srp_lane` | `signoff/srp_lane.toml` | L08 | SIGNOFF PASS | S07 (commit 97064ed) |
-| `srp_lane` after the change | `signoff/srp_lane_eco.toml` | E03 | SIGNOFF PASS | E03 |
-| `lashio_srp` | `signoff/lashio_srp.toml` | T09 | SIGNOFF PASS | S12 (commit 4ad51ff) |
-| `lashio_srp` after the change | `signoff/lashio_srp_eco.toml` | T09 with the lane of E03 | SIGNOFF PASS | E06 (commit 4ad51ff) |
+| `srp_lane` | `signoff/srp_lane.toml` | L08 | SIGNOFF PASS, 29 passed | S07 (commit 97064ed), R02 (commit 7f8c6f6, release) |
+| `srp_lane` after the change | `signoff/srp_lane_eco.toml` | E03 | SIGNOFF PASS, 30 passed | E03, R02 (release) |
+| `lashio_srp` | `signoff/lashio_srp.toml` | T09 | SIGNOFF PASS, 30 passed | S12 (commit 4ad51ff), R02 (release) |
+| `lashio_srp` after the change | `signoff/lashio_srp_eco.toml` | T09 with the lane of E03 | SIGNOFF PASS, 31 passed | E06 (commit 4ad51ff), R02 (release) |
 
 The lane's frozen outline meets its die-area goal (11,453 um2,
 `--only lock,placement,goals` at commit 7de1825). The project's own
-checks pass on both designs (`make own-checks` and `make own-checks-eco`
-on T09), flat timing included. `signoff run --release` gave SIGNOFF
-PASS on the same databases with all four configurations (run R01, commit
-79af8ac). Release 1.0 is not declared, because `make signoff` has not
-been run end to end from a clean checkout.
+checks pass on both designs (`make own-checks` and `make own-checks-eco`,
+10 of 10 and 12 of 12 in R02), flat timing included. The pending list is
+empty.
 
 ## Targets and results
 
@@ -108,18 +114,19 @@ Closed:
   frozen one and the lane's layout in the top's GDS. Each is shown failing
   on a bad input by `make own-checks-selftest` and `make
   own-checks-eco-selftest`.
-- `make handoff` (built from T09 and E03) and `doc/integration.rst`.
+- `make handoff` (built from T09 and E03, and again in R02) and
+  `doc/integration.rst`. The top's timing views are written without the
+  port driver of its functional SDC, as the lane's are (commit 7f8c6f6).
+- Release 1.0: `make signoff` from a clean checkout with the release bars
+  (R02, commit 7f8c6f6).
 
 Open:
-- Release 1.0: `make signoff` from a clean checkout has not been run, so
-  the release bars (R01) were judged on databases built stage by stage.
-- The top's IR drop passes with 1.54% VDD, 1.597% VSS_MARGIN of the supply in hand, and
-  its worst hold path (+0.7 ps) is a scan input.
-- The top's Liberty views include the BUFx4 driver of its functional SDC
-  at every input.
-- The top's stages of T06 and T09 ran in build folders of their own and
-  were copied into `build/` with their stage digests written from the
-  committed files, so `make top-final` finds them current.
+- The top's static IR drop passes with little margin: 1.597% of the
+  supply on VSS (1.54% on VDD) against the 1.6% limit (S12, R02).
+- The top's worst hold path (+0.7 ps at the fast corner, S12 and R02) is
+  the scan input of `u_list.lane_valid[0]`.
+- Power, IR drop and every path through an SRAM rest on the SRAMs'
+  typical-only views and are estimates.
 
 ## Building and testing
 
