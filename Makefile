@@ -20,13 +20,70 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # placement may still choose SLVT where a path needs it.
 SYNTH_DONT_USE := $(DONT_USE_CELLS) *_ASAP7_75t_SL
 
+# ============================================================================
+# Speed grade
+# ============================================================================
+# The released 1.25 GHz design builds from rtl/ in build/srp_lane and
+# build/lashio_srp. GRADE=1g4 builds the 1.4 GHz grade from the sources with
+# the late change applied (the copy that eco-source makes), in folders of
+# its own, with the same scripts and constraints at a 714 ps core period.
+GRADE ?=
+FROZEN_LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+FROZEN_TOP_RTL  := $(sort $(wildcard rtl/top/*.sv))
+
+ifeq ($(GRADE),)
+CORE_PERIOD  := 800
+GRADE_SUFFIX :=
+GRADE_SOURCE :=
+GRADE_VIEW_CASE :=
+LANE_RTL     := $(FROZEN_LANE_RTL)
+TOP_RTL      := $(FROZEN_TOP_RTL)
+else ifeq ($(GRADE),1g4)
+CORE_PERIOD  := 714
+GRADE_SUFFIX := _1g4
+# The lane's views hold scan_mode low, as the changed lane's do (eco.mk)
+GRADE_VIEW_CASE := ABSTRACT_CASE='scan_mode 0'
+# The patched copy exists only once eco-source has run, so these lists are
+# expanded in the recipes
+GRADE_SOURCE := $(BUILD_DIR)/eco/stamps/source.done
+LANE_RTL      = $(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SOURCE)/rtl/lane/*.sv))
+TOP_RTL       = $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.sv))
+GRADE_RTL     = LANE_RTL='$(LANE_RTL)' TOP_RTL='$(LANE_RTL) $(TOP_RTL)'
+# The top places its request control beside the request pins
+GRADE_TOP     := POST_GLOBAL_PLACE_TCL=$(ROOT)/flow/lashio_srp/request_place.tcl
+GRADE_TOP_PLACE := flow/lashio_srp/request_place.tcl
+else
+$(error GRADE must be empty (1.25 GHz) or 1g4 (1.4 GHz))
+endif
+
+# write_abstracts ORFS SETTINGS TYPICAL: LEF and the Liberty of each corner,
+# one corner a session, with TYPICAL added to the typical session
+define write_abstracts
+	$(1) run CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=6_final $(2)
+	$(1) run CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=6_final $(2)
+	$(1) run CORNERS=typ $(3) RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_typ ABSTRACT_STAGE=6_final $(2)
+endef
+
+# write_netlists ORFS LEVEL: the final netlist and the SDC of each mode
+define write_netlists
+	$(1) run CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lib/write_netlist.tcl \
+	  RUN_LOG_NAME_STEM=netlist_func VIEW_STAGE=6_final VIEW_MODE=func \
+	  VIEW_SDC=$(ROOT)/constraints/$(2)/func.sdc
+	$(1) run CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lib/write_netlist.tcl \
+	  RUN_LOG_NAME_STEM=netlist_shift VIEW_STAGE=6_final VIEW_MODE=shift \
+	  VIEW_SDC=$(ROOT)/constraints/$(2)/shift.sdc
+endef
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORE_PERIOD=$(CORE_PERIOD) $(GRADE_RTL)
 ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(SYNTH_DONT_USE)' CORE_PERIOD=$(CORE_PERIOD) $(GRADE_RTL)
 
 .PHONY: all lane-synth lane-place lane-cts lane-grt lane-route lane-fill lane-final
-.PHONY: lane-abstract top-synth top-place top-cts top-grt top-route top-fill top-final bumps
+.PHONY: lane-abstract lane-views top-synth top-place top-cts top-grt top-route top-fill top-final top-views bumps
 .PHONY: lane-report top-report clean-lane clean-top signoff ci-flow ci FORCE
 
 all: top-final
@@ -42,14 +99,13 @@ REPORT     = run RUN_SCRIPT=$(ROOT)/flow/lib/report_stage.tcl
 # srp_lane
 # ============================================================================
 LANE_CONFIG  := $(ROOT)/flow/srp_lane/config.mk
-LANE_WORK    := $(BUILD_DIR)/srp_lane
+LANE_WORK    := $(BUILD_DIR)/srp_lane$(GRADE_SUFFIX)
 LANE_STAMPS  := $(LANE_WORK)/stamps
 LANE_RESULTS := $(LANE_WORK)/results/asap7/srp_lane/base
 LANE_LOGS    := $(LANE_WORK)/logs/asap7/srp_lane/base
 LANE_ORFS     = $(ORFS) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK)
 LANE_SYNTH    = $(ORFS_SYNTH) DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK)
 
-LANE_RTL   := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 LANE_SDC   := $(wildcard constraints/srp_lane/*.sdc)
 LANE_PLACE := $(addprefix flow/srp_lane/,config.mk setup.tcl floorplan.tcl pdn.tcl)
 
@@ -61,13 +117,14 @@ lane-route:    $(LANE_STAMPS)/route.done
 lane-fill:     $(LANE_STAMPS)/fill.done
 lane-final:    $(LANE_STAMPS)/final.done
 lane-abstract: $(LANE_STAMPS)/abstract.done
+lane-views:    $(LANE_STAMPS)/views.done
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(LANE_STAMPS)/synth.hash: FORCE
+$(LANE_STAMPS)/synth.hash: $(GRADE_SOURCE) FORCE
 	@test -n "$(filter %srp_lane.sv,$(LANE_RTL))" || { echo "No srp_lane.sv among the lane RTL"; exit 1; }
-	@$(HASH) $@ "$(SYNTH_DONT_USE)" $(LANE_RTL) $(LANE_SDC) flow/srp_lane/config.mk
+	@$(HASH) $@ "$(SYNTH_DONT_USE)$(GRADE_SUFFIX)" $(LANE_RTL) $(LANE_SDC) flow/srp_lane/config.mk
 
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.hash
 	$(LANE_SYNTH) do-yosys-canonicalize do-yosys
@@ -156,15 +213,20 @@ $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.hash
 # Abstract: LEF and one Liberty view per corner, each in its own session
 # ----------------------------------------------------------------------------
 $(LANE_STAMPS)/abstract.hash: $(LANE_STAMPS)/final.done FORCE
-	@$(HASH) $@ "" $(LANE_STAMPS)/final.hash flow/lib/write_abstract.tcl $(LANE_SDC)
+	@$(HASH) $@ "$(GRADE_VIEW_CASE)" $(LANE_STAMPS)/final.hash flow/lib/write_abstract.tcl $(LANE_SDC)
 
 $(LANE_STAMPS)/abstract.done: $(LANE_STAMPS)/abstract.hash
-	$(LANE_ORFS) run CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=6_final
-	$(LANE_ORFS) run CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=6_final
-	$(LANE_ORFS) run CORNERS=typ RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_typ ABSTRACT_STAGE=6_final
+	$(call write_abstracts,$(LANE_ORFS),$(GRADE_VIEW_CASE))
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Netlist and SDC of each mode, for the hand-off
+# ----------------------------------------------------------------------------
+$(LANE_STAMPS)/views.hash: $(LANE_STAMPS)/abstract.done FORCE
+	@$(HASH) $@ "" $(LANE_STAMPS)/abstract.hash flow/lib/write_netlist.tcl $(LANE_SDC)
+
+$(LANE_STAMPS)/views.done: $(LANE_STAMPS)/views.hash
+	$(call write_netlists,$(LANE_ORFS),srp_lane)
 	touch $@
 
 clean-lane:
@@ -174,17 +236,16 @@ clean-lane:
 # lashio_srp
 # ============================================================================
 TOP_CONFIG  := $(ROOT)/flow/lashio_srp/config.mk
-TOP_WORK    := $(BUILD_DIR)/lashio_srp
+TOP_WORK    := $(BUILD_DIR)/lashio_srp$(GRADE_SUFFIX)
 TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/lashio_srp/base
 TOP_LOGS    := $(TOP_WORK)/logs/asap7/lashio_srp/base
-TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS)
+TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS) $(GRADE_TOP)
 TOP_SYNTH    = $(ORFS_SYNTH) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS)
 
-TOP_RTL   := $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC   := $(wildcard constraints/lashio_srp/*.sdc)
 TOP_PLACE := $(addprefix flow/lashio_srp/,config.mk setup.tcl floorplan.tcl pdn.tcl post_pdn.tcl \
-  pin_keepout.tcl)
+  pin_keepout.tcl) $(GRADE_TOP_PLACE)
 
 top-synth: $(TOP_STAMPS)/synth.done
 top-place: $(TOP_STAMPS)/place.done
@@ -193,13 +254,14 @@ top-grt:   $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-fill:  $(TOP_STAMPS)/fill.done
 top-final: $(TOP_STAMPS)/final.done
+top-views: $(TOP_STAMPS)/views.done
 
 # ----------------------------------------------------------------------------
 # Synthesis, with the lane as a black box
 # ----------------------------------------------------------------------------
-$(TOP_STAMPS)/synth.hash: FORCE
+$(TOP_STAMPS)/synth.hash: $(GRADE_SOURCE) FORCE
 	@test -n "$(TOP_RTL)" || { echo "No top RTL in rtl/top"; exit 1; }
-	@$(HASH) $@ "$(SYNTH_DONT_USE)" $(TOP_RTL) $(LANE_RTL) $(TOP_SDC) flow/lashio_srp/config.mk
+	@$(HASH) $@ "$(SYNTH_DONT_USE)$(GRADE_SUFFIX)" $(TOP_RTL) $(LANE_RTL) $(TOP_SDC) flow/lashio_srp/config.mk
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 	$(TOP_SYNTH) do-yosys-canonicalize do-yosys
@@ -292,6 +354,22 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash
 	$(TOP_ORFS) $(REPORT) RUN_LOG_NAME_STEM=6_report_stage REPORT_STAGE=6_final
 	touch $@
 
+# ----------------------------------------------------------------------------
+# Views: LEF, Liberty of each corner, netlist and SDC of each mode
+# ----------------------------------------------------------------------------
+# The settings name no typical corner, so the typical session gets its
+# library list here
+TOP_TYP_LIBS := $$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(LANE_VIEWS)/srp_lane_typ.lib
+
+$(TOP_STAMPS)/views.hash: $(TOP_STAMPS)/final.done $(LANE_STAMPS)/abstract.done FORCE
+	@$(HASH) $@ "" $(TOP_STAMPS)/final.hash $(LANE_STAMPS)/abstract.hash flow/lib/write_abstract.tcl \
+	  flow/lib/write_netlist.tcl $(TOP_SDC)
+
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash
+	$(call write_abstracts,$(TOP_ORFS),,TYP_LIB_FILES='$(TOP_TYP_LIBS)')
+	$(call write_netlists,$(TOP_ORFS),lashio_srp)
+	touch $@
+
 # Bump feed points for the drop analysis, from the plan that the power grid
 # script writes
 bumps: $(TOP_STAMPS)/place.done
@@ -329,6 +407,24 @@ signoff: lane-final lane-abstract
 	MAKE_CMD='$(MAKE)' BUILD_DIR=$(BUILD_DIR) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' \
 	  SIDE_CORES=$(SIGNOFF_SIDE_CORES) PAIR_CORES=$(SIGNOFF_PAIR_CORES) \
 	  bash scripts/signoff_steps.sh $(BUILD_DIR)/signoff/steps
+
+# ============================================================================
+# 1.4 GHz grade
+# ============================================================================
+# The grade's flow runs in a make of its own with GRADE=1g4, and its views
+# are compared with the 1.25 GHz ones, whose top writes its views for that
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1g4
+
+.PHONY: grade grade-lane grade-views
+
+grade-lane:
+	$(GRADE_MAKE) lane-final lane-abstract
+
+grade: grade-lane
+	$(GRADE_MAKE) top-final
+
+grade-views: grade
+	$(GRADE_MAKE) lane-views top-views
 
 # ============================================================================
 # Continuous integration

@@ -58,7 +58,7 @@ eco-top-views: $(ECO_STAMPS)/top_views.done
 # ----------------------------------------------------------------------------
 $(ECO_STAMPS)/source.hash: FORCE
 	@test -n "$(ECO_PATCHES)" || { echo "No patch in eco/"; exit 1; }
-	@$(HASH) $@ "" $(ECO_PATCHES) $(LANE_RTL) $(TOP_RTL) $(wildcard model/*.sv tb/*.sv)
+	@$(HASH) $@ "" $(ECO_PATCHES) $(FROZEN_LANE_RTL) $(FROZEN_TOP_RTL) $(wildcard model/*.sv tb/*.sv)
 
 $(ECO_STAMPS)/source.done: $(ECO_STAMPS)/source.hash
 	rm -rf $(ECO_SOURCE)
@@ -124,18 +124,8 @@ ECO_VIEW_CASE := ABSTRACT_CASE='scan_mode 0'
 
 $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.hash
 	rm -f $(ECO_LANE_VIEWS)
-	$(ECO_LANE_ORFS) run CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=6_final $(ECO_VIEW_CASE)
-	$(ECO_LANE_ORFS) run CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=6_final $(ECO_VIEW_CASE)
-	$(ECO_LANE_ORFS) run CORNERS=typ RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_typ ABSTRACT_STAGE=6_final $(ECO_VIEW_CASE)
-	$(ECO_LANE_ORFS) run CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lib/write_netlist.tcl \
-	  RUN_LOG_NAME_STEM=netlist_func VIEW_STAGE=6_final VIEW_MODE=func \
-	  VIEW_SDC=$(ROOT)/constraints/srp_lane/func.sdc
-	$(ECO_LANE_ORFS) run CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lib/write_netlist.tcl \
-	  RUN_LOG_NAME_STEM=netlist_shift VIEW_STAGE=6_final VIEW_MODE=shift \
-	  VIEW_SDC=$(ROOT)/constraints/srp_lane/shift.sdc
+	$(call write_abstracts,$(ECO_LANE_ORFS),$(ECO_VIEW_CASE))
+	$(call write_netlists,$(ECO_LANE_ORFS),srp_lane)
 	ls $(ECO_LANE_VIEWS) >/dev/null
 	touch $@
 
@@ -165,9 +155,6 @@ $(ECO_STAMPS)/top.done: $(ECO_STAMPS)/top.hash
 # ----------------------------------------------------------------------------
 # Views of the reassembled top, timed with the changed lane's views
 # ----------------------------------------------------------------------------
-# The top's settings name no typical corner, so the typical session gets its
-# library list here
-ECO_TOP_TYP_LIBS := $$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $$(LANE_VIEWS)/srp_lane_typ.lib
 ECO_TOP_VIEWS := $(addprefix $(ECO_TOP_RESULTS)/,lashio_srp.lef lashio_srp_slow.lib lashio_srp_typ.lib \
   lashio_srp_fast.lib lashio_srp.v lashio_srp_func.sdc lashio_srp_shift.sdc \
   6_final_abstract_slow.spef 6_final_abstract_typ.spef 6_final_abstract_fast.spef)
@@ -178,18 +165,8 @@ $(ECO_STAMPS)/top_views.hash: $(ECO_STAMPS)/top.done FORCE
 
 $(ECO_STAMPS)/top_views.done: $(ECO_STAMPS)/top_views.hash
 	rm -f $(ECO_TOP_VIEWS)
-	$(ECO_TOP_ORFS) run CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=6_final
-	$(ECO_TOP_ORFS) run CORNERS=fast RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=6_final
-	$(ECO_TOP_ORFS) run CORNERS=typ TYP_LIB_FILES='$(ECO_TOP_TYP_LIBS)' \
-	  RUN_SCRIPT=$(ROOT)/flow/lib/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_typ ABSTRACT_STAGE=6_final
-	$(ECO_TOP_ORFS) run CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lib/write_netlist.tcl \
-	  RUN_LOG_NAME_STEM=netlist_func VIEW_STAGE=6_final VIEW_MODE=func \
-	  VIEW_SDC=$(ROOT)/constraints/lashio_srp/func.sdc
-	$(ECO_TOP_ORFS) run CORNERS=slow RUN_SCRIPT=$(ROOT)/flow/lib/write_netlist.tcl \
-	  RUN_LOG_NAME_STEM=netlist_shift VIEW_STAGE=6_final VIEW_MODE=shift \
-	  VIEW_SDC=$(ROOT)/constraints/lashio_srp/shift.sdc
+	$(call write_abstracts,$(ECO_TOP_ORFS),,TYP_LIB_FILES='$(TOP_TYP_LIBS)')
+	$(call write_netlists,$(ECO_TOP_ORFS),lashio_srp)
 	ls $(ECO_TOP_VIEWS) >/dev/null
 	touch $@
 

@@ -77,3 +77,21 @@ srp_lane-eco,setup_slack_ns,0.032691
 srp_lane-eco,synth_cells,4802
 srp_lane-eco,timed_endpoints,6708
 srp_lane-eco,wire_length_um,62108.6
+srp_lane_1g4,bench_cycles,9778
+srp_lane_1g4,bench_latency_cycles,23
+srp_lane_1g4,bench_long_latency_cycles,24
+srp_lane_1g4,bench_long_results_per_cycle,0.5
+srp_lane_1g4,bench_results_per_cycle,1
+srp_lane_1g4,bench_workload_end_ns,6574.2
+srp_lane_1g4,bench_workload_start_ns,5126.2
+srp_lane_1g4,cell_area_um2,1091.65
+srp_lane_1g4,core_area_um2,10994.9
+srp_lane_1g4,die_area_um2,11452.7
+srp_lane_1g4,excepted_endpoints,0
+srp_lane_1g4,exceptions,4
+srp_lane_1g4,hold_slack_ns,0.004889
+srp_lane_1g4,period_ns,0.714
+srp_lane_1g4,setup_slack_ns,0.009984
+srp_lane_1g4,synth_cells,4802
+srp_lane_1g4,timed_endpoints,6708
+srp_lane_1g4,wire_length_um,60924.3

@@ -114,9 +114,13 @@ def compare(frozen, changed):
     return faults
 
 
-if len(sys.argv) != 3:
-    finish(False, "cannot run: usage check_lef.py FROZEN.lef CHANGED.lef")
-paths = sys.argv[1:3]
+arguments = sys.argv[1:]
+if len(arguments) == 4 and arguments[0] == "--name":
+    CHECK = arguments[1]
+    arguments = arguments[2:]
+if len(arguments) != 2:
+    finish(False, "cannot run: usage check_lef.py [--name CHECK] FROZEN.lef CHANGED.lef")
+paths = arguments
 for path in paths:
     if not Path(path).is_file():
         finish(False, f"cannot run: no {path}")

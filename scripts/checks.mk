@@ -227,6 +227,83 @@ own-checks-eco-selftest:
 	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -k $(CHECK_ECO_SELFTESTS)
 
 # ============================================================================
+# 1.4 GHz grade
+# ============================================================================
+# The same checks on the grade's lane and top at its core period, in a
+# folder of their own, and each grade LEF against the 1.25 GHz one
+CHECK_GRADE_LANE_BASE ?= $(CHECK_BUILD)/srp_lane_1g4/results/asap7/srp_lane/base
+CHECK_GRADE_TOP_BASE  ?= $(CHECK_BUILD)/lashio_srp_1g4/results/asap7/lashio_srp/base
+CHECK_GRADE_DIR       ?= $(CHECK_BUILD)/checks_1g4
+CHECK_RELEASED_TOP_LEF ?= $(CHECK_BUILD)/lashio_srp/results/asap7/lashio_srp/base/lashio_srp.lef
+CHECK_GRADE_CHECKS    := check-lef-1g4-lane check-lef-1g4-top
+
+.PHONY: own-checks-1g4 own-checks-1g4-selftest $(CHECK_GRADE_CHECKS) selftest-lef-1g4
+
+own-checks-1g4:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) own-checks CHECK_DIR=$(CHECK_GRADE_DIR) \
+	  CHECK_LANE_BASE=$(CHECK_GRADE_LANE_BASE) CHECK_TOP_BASE=$(CHECK_GRADE_TOP_BASE) \
+	  CHECK_DESIGN=designs/lashio_srp_1g4.json CHECK_CONFIG=signoff/lashio_srp_1g4.toml \
+	  CORE_PERIOD=714 || status=1; \
+	$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -k $(CHECK_GRADE_CHECKS) || status=1; \
+	exit $$status
+
+check-lef-1g4-lane:
+	$(CHECK_RUN) lef_1g4_lane 300 $(CHECK_GRADE_DIR)/lef/lef_1g4_lane.log \
+	  python3 $(CHECK_ROOT)/scripts/check_lef.py --name lef_1g4_lane $(CHECK_FROZEN_LEF) \
+	  $(CHECK_GRADE_LANE_BASE)/srp_lane.lef
+
+check-lef-1g4-top:
+	$(CHECK_RUN) lef_1g4_top 300 $(CHECK_GRADE_DIR)/lef/lef_1g4_top.log \
+	  python3 $(CHECK_ROOT)/scripts/check_lef.py --name lef_1g4_top $(CHECK_RELEASED_TOP_LEF) \
+	  $(CHECK_GRADE_TOP_BASE)/lashio_srp.lef
+
+# ----------------------------------------------------------------------------
+# Power and drop of the grade, standing in for the sign-off command's
+# ----------------------------------------------------------------------------
+# The grade's limits add nothing to the Liberty power of the 256x64 and
+# 256x128 SRAMs (power.macro_mw 0.0), and signoff 1.6d stops its power and
+# ir checks on a zero there. Until it takes the limits as they are, its own
+# power and ir checks run on copies of the grade's configurations, written
+# to the build folder, that add 1 nW to those SRAMs instead. The top's run
+# reads the lane's.
+CHECK_POWER_DIR := $(CHECK_BUILD)/power_1g4
+
+.PHONY: power-1g4
+
+power-1g4:
+	@rm -rf $(CHECK_POWER_DIR)
+	@mkdir -p $(CHECK_POWER_DIR)
+	cd $(CHECK_ROOT) && for level in srp_lane_1g4 lashio_srp_1g4; do \
+	  sed -E 's/^(macro_mw\.[A-Za-z0-9_]+ *= *)0\.0( |$$)/\10.000001\2/' signoff/$$level.limits.toml \
+	    >$(CHECK_POWER_DIR)/$$level.limits.toml || exit 1; \
+	  ! cmp -s signoff/$$level.limits.toml $(CHECK_POWER_DIR)/$$level.limits.toml || exit 1; \
+	  sed "s|\"signoff/$$level.limits.toml\"|\"$(CHECK_POWER_DIR)/$$level.limits.toml\"|" signoff/$$level.toml \
+	    >$(CHECK_POWER_DIR)/$$level.toml || exit 1; \
+	done
+	cd $(CHECK_ROOT) && status=0; \
+	signoff run $(CHECK_POWER_DIR)/srp_lane_1g4.toml --only power,ir -j $(CHECK_THREADS) \
+	  --out $(CHECK_POWER_DIR)/srp_lane_1g4 || status=1; \
+	signoff run $(CHECK_POWER_DIR)/lashio_srp_1g4.toml --only power,ir -j $(CHECK_THREADS) \
+	  -D lane_report=$(CHECK_POWER_DIR)/srp_lane_1g4/report.json \
+	  --out $(CHECK_POWER_DIR)/lashio_srp_1g4 || status=1; \
+	for level in srp_lane_1g4 lashio_srp_1g4; do \
+	  grep -H fakeram $(CHECK_POWER_DIR)/$$level/power/instances.tsv || status=1; \
+	done; \
+	exit $$status
+
+# A pin of the 1.25 GHz top's LEF is moved along its edge
+CHECK_BAD_TOP_LEF := $(CHECK_GRADE_DIR)/selftest/lashio_srp_moved_pin.lef
+
+own-checks-1g4-selftest: selftest-lef-1g4
+
+selftest-lef-1g4:
+	@mkdir -p $(CHECK_GRADE_DIR)/selftest
+	python3 $(CHECK_ROOT)/tests/cases/move_lef_pin.py $(CHECK_RELEASED_TOP_LEF) $(CHECK_BAD_TOP_LEF)
+	$(CHECK_RUN) --expect-fail lef_1g4_selftest 300 $(CHECK_GRADE_DIR)/selftest/lef_1g4.log \
+	  python3 $(CHECK_ROOT)/scripts/check_lef.py --name lef_1g4_top $(CHECK_RELEASED_TOP_LEF) $(CHECK_BAD_TOP_LEF)
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 own-checks-selftest: check-views $(CHECK_DIR)/cells/asap7_cells.v

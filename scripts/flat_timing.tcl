@@ -141,6 +141,8 @@ set summary {}
 foreach level {top lane} {
   dict set summary $level [dict create worst "" total 0.0 failing 0 endpoints 0 first ""]
 }
+# Failing endpoints with their start points, for sorting by class
+set failing_handle [open $folder/${mode}_$corner.failing w]
 set untimed {}
 foreach flop $scan_flops {
   dict set untimed [get_full_name $flop] 1
@@ -159,9 +161,12 @@ foreach path $paths {
     if {$slack < 0} {
       incr failing
       set total [expr {$total + $slack}]
+      puts $failing_handle [format "%.1f\t%s\t%s" $slack $endpoint \
+        [get_full_name [get_property $path startpoint]]]
     }
   }
 }
+close $failing_handle
 
 set passed 1
 set parts {}

@@ -6,7 +6,7 @@
 # its views are written. The lane's sign-off and the change on the routed
 # lane run beside the top's flow; once the top is routed, the top's sign-off
 # and the reassembled top's sign-off run side by side, each after the own
-# checks of its level. Each level's sign-off follows the lane run whose
+# checks of its level. The 1.4 GHz grade follows in the same way. Each level's sign-off follows the lane run whose
 # figures its levels check reads. Every step runs even when an earlier one
 # failed, except those whose inputs could not be made, and the script fails
 # if any step failed or did not run.
@@ -65,11 +65,32 @@ if [ "$top_ok" -eq 0 ]; then
   [ -n "${eco_branch:-}" ] && wait "$eco_branch"
 fi
 
+# The 1.4 GHz grade: its lane's sign-off beside its top's flow, then its own
+# checks beside its top's sign-off, which reads the lane's run. The own
+# checks compare the grade's LEF views with the 1.25 GHz ones.
+if step grade_lane_flow $MAKE_CMD --no-print-directory grade-lane; then
+  step grade_lane_signoff signoff run signoff/srp_lane_1g4.toml -j "$side" $flags \
+    --out "$BUILD_DIR/signoff/srp_lane_1g4" &
+  grade_lane_branch=$!
+  step grade_top_flow $MAKE_CMD --no-print-directory grade-views
+  grade_ok=$?
+  wait "$grade_lane_branch"
+  if [ "$grade_ok" -eq 0 ] && [ "$top_ok" -eq 0 ]; then
+    step top_views $MAKE_CMD --no-print-directory top-views
+    step own_checks_1g4 $MAKE_CMD --no-print-directory own-checks-1g4 &
+    grade_checks_branch=$!
+    step grade_top_signoff signoff run signoff/lashio_srp_1g4.toml -j "$pair" $flags \
+      --out "$BUILD_DIR/signoff/lashio_srp_1g4"
+    wait "$grade_checks_branch"
+  fi
+fi
+
 echo
 echo "Steps of make signoff"
 status=0
 for name in top_flow lane_signoff lane_eco_signoff eco_top own_checks top_signoff \
-    own_checks_eco top_eco_signoff; do
+    own_checks_eco top_eco_signoff grade_lane_flow grade_lane_signoff grade_top_flow \
+    top_views own_checks_1g4 grade_top_signoff; do
   if [ -f "$logs/$name.rc" ]; then
     rc=$(cat "$logs/$name.rc")
     case $name in

@@ -7,7 +7,12 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------------
+# Core period in ps: 800 at 1.25 GHz, or the speed grade's (714 at 1.4 GHz)
+# from CORE_PERIOD, which the grade's flow and sign-off modes set
 set core_period 800
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]

@@ -54,9 +54,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/srp_lane
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# Core period in ps, which the root Makefile sets for each speed grade
+export CORE_PERIOD           ?= 800
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 800
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD)
 export SYNTH_HIERARCHICAL     = 0
 
 # ----------------------------------------------------------------------------

@@ -48,10 +48,13 @@ export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# Core period in ps, which the root Makefile sets for each speed grade
+export CORE_PERIOD           ?= 800
+
 # The stock adder map and ABC's own pass give slow arithmetic at 800 ps
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 800
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD)
 export SYNTH_HIERARCHICAL     = 0
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,104 @@
+{
+  "top": "lashio_srp",
+  "files": [
+    "build/eco/src/rtl/common/srp_config_pkg.sv",
+    "build/eco/src/rtl/common/srp_secded_enc.sv",
+    "build/eco/src/rtl/common/srp_secded_dec.sv",
+    "build/eco/src/rtl/common/srp_clock_gate.sv",
+    "build/eco/src/rtl/common/srp_sync.sv",
+    "build/eco/src/rtl/common/srp_reset_sync.sv",
+    "build/eco/src/rtl/common/srp_sram_256x64.sv",
+    "build/eco/src/rtl/common/srp_sram_256x128.sv",
+    "build/eco/src/rtl/common/srp_sram_256x256.sv",
+    "build/eco/src/rtl/lane/srp_lane_cache.sv",
+    "build/eco/src/rtl/lane/srp_lane_ecmp.sv",
+    "build/eco/src/rtl/lane/srp_lane_label.sv",
+    "build/eco/src/rtl/lane/srp_lane.sv",
+    "build/eco/src/rtl/top/srp_core_reset.sv",
+    "build/eco/src/rtl/top/srp_request_stage.sv",
+    "build/eco/src/rtl/top/srp_path_select.sv",
+    "build/eco/src/rtl/top/srp_policy_lookup.sv",
+    "build/eco/src/rtl/top/srp_dispatch_queue.sv",
+    "build/eco/src/rtl/top/srp_list_read.sv",
+    "build/eco/src/rtl/top/srp_result_merge.sv",
+    "build/eco/src/rtl/top/srp_error_counters.sv",
+    "build/eco/src/rtl/top/srp_reg_port.sv",
+    "build/eco/src/rtl/top/srp_reg_core.sv",
+    "build/eco/src/rtl/top/lashio_srp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lashio_srp_tb",
+    "files": [
+      "build/eco/src/model/srp_model_pkg.sv",
+      "build/eco/src/tb/srp_bench_if.sv",
+      "build/eco/src/tb/srp_bench_pkg.sv",
+      "build/eco/src/tb/srp_tests_pkg.sv",
+      "build/eco/src/tb/lashio_srp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=long",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +reg_period_ns=5.04 +reg_phase_ns=0.9",
+      "+test=ecc",
+      "+test=reset_core",
+      "+test=reset_port +reg_period_ns=4.97 +reg_phase_ns=2.2",
+      "+test=punts",
+      "+test=select",
+      "+test=registers +reg_phase_ns=3.7",
+      "+test=scan +reg_phase_ns=2.6",
+      "+test=tables"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/src/model/srp_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x256",
+    "srp_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lashio_srp/config.mk",
+    "sdc": [
+      "constraints/lashio_srp/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
