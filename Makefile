@@ -35,6 +35,7 @@ ifeq ($(GRADE),)
 CORE_PERIOD  := 800
 GRADE_SUFFIX :=
 GRADE_SOURCE :=
+GRADE_TOP_SOURCE :=
 GRADE_VIEW_CASE :=
 LANE_RTL     := $(FROZEN_LANE_RTL)
 TOP_RTL      := $(FROZEN_TOP_RTL)
@@ -43,15 +44,14 @@ CORE_PERIOD  := 714
 GRADE_SUFFIX := _1g4
 # The lane's views hold scan_mode low, as the changed lane's do (eco.mk)
 GRADE_VIEW_CASE := ABSTRACT_CASE='scan_mode 0'
-# The patched copy exists only once eco-source has run, so these lists are
-# expanded in the recipes
+# The patched copies exist only once their sources are made, so these lists
+# are expanded in the recipes. The lane reads the late change's copy, the
+# top the grade's, which adds the patches in grade/ (grade-source).
 GRADE_SOURCE := $(BUILD_DIR)/eco/stamps/source.done
 LANE_RTL      = $(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SOURCE)/rtl/lane/*.sv))
-TOP_RTL       = $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.sv))
+TOP_RTL       = $(sort $(wildcard $(GRADE_COPY)/rtl/top/*.sv))
+GRADE_TOP_SOURCE := $(BUILD_DIR)/grade_1g4/stamps/source.done
 GRADE_RTL     = LANE_RTL='$(LANE_RTL)' TOP_RTL='$(LANE_RTL) $(TOP_RTL)'
-# The top places its request control beside the request pins
-GRADE_TOP     := POST_GLOBAL_PLACE_TCL=$(ROOT)/flow/lashio_srp/request_place.tcl
-GRADE_TOP_PLACE := flow/lashio_srp/request_place.tcl
 else
 $(error GRADE must be empty (1.25 GHz) or 1g4 (1.4 GHz))
 endif
@@ -240,12 +240,12 @@ TOP_WORK    := $(BUILD_DIR)/lashio_srp$(GRADE_SUFFIX)
 TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/lashio_srp/base
 TOP_LOGS    := $(TOP_WORK)/logs/asap7/lashio_srp/base
-TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS) $(GRADE_TOP)
+TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS)
 TOP_SYNTH    = $(ORFS_SYNTH) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS)
 
 TOP_SDC   := $(wildcard constraints/lashio_srp/*.sdc)
 TOP_PLACE := $(addprefix flow/lashio_srp/,config.mk setup.tcl floorplan.tcl pdn.tcl post_pdn.tcl \
-  pin_keepout.tcl) $(GRADE_TOP_PLACE)
+  pin_keepout.tcl)
 
 top-synth: $(TOP_STAMPS)/synth.done
 top-place: $(TOP_STAMPS)/place.done
@@ -259,7 +259,7 @@ top-views: $(TOP_STAMPS)/views.done
 # ----------------------------------------------------------------------------
 # Synthesis, with the lane as a black box
 # ----------------------------------------------------------------------------
-$(TOP_STAMPS)/synth.hash: $(GRADE_SOURCE) FORCE
+$(TOP_STAMPS)/synth.hash: $(GRADE_SOURCE) $(GRADE_TOP_SOURCE) FORCE
 	@test -n "$(TOP_RTL)" || { echo "No top RTL in rtl/top"; exit 1; }
 	@$(HASH) $@ "$(SYNTH_DONT_USE)$(GRADE_SUFFIX)" $(TOP_RTL) $(LANE_RTL) $(TOP_SDC) flow/lashio_srp/config.mk
 
@@ -383,6 +383,32 @@ clean-top:
 # ============================================================================
 include eco/eco.mk
 include eco/handoff.mk
+
+# ============================================================================
+# Sources of the 1.4 GHz grade
+# ============================================================================
+# The late change's patched copy with the grade's own RTL patches, each with
+# its reason in the patch (grade/)
+GRADE_COPY    := $(BUILD_DIR)/grade_1g4/src
+GRADE_STAMPS  := $(BUILD_DIR)/grade_1g4/stamps
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+
+.PHONY: grade-source
+
+grade-source: $(GRADE_STAMPS)/source.done
+
+$(GRADE_STAMPS)/source.hash: $(ECO_STAMPS)/source.done FORCE
+	@test -n "$(GRADE_PATCHES)" || { echo "No patch in grade/"; exit 1; }
+	@$(HASH) $@ "" $(ECO_STAMPS)/source.hash $(GRADE_PATCHES)
+
+$(GRADE_STAMPS)/source.done: $(GRADE_STAMPS)/source.hash
+	rm -rf $(GRADE_COPY)
+	mkdir -p $(GRADE_COPY)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(GRADE_COPY)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(GRADE_COPY) < $$patch || exit 1; \
+	done
+	touch $@
 
 # ============================================================================
 # Sign-off

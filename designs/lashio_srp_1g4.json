@@ -1,30 +1,30 @@
 {
   "top": "lashio_srp",
   "files": [
-    "build/eco/src/rtl/common/srp_config_pkg.sv",
-    "build/eco/src/rtl/common/srp_secded_enc.sv",
-    "build/eco/src/rtl/common/srp_secded_dec.sv",
-    "build/eco/src/rtl/common/srp_clock_gate.sv",
-    "build/eco/src/rtl/common/srp_sync.sv",
-    "build/eco/src/rtl/common/srp_reset_sync.sv",
-    "build/eco/src/rtl/common/srp_sram_256x64.sv",
-    "build/eco/src/rtl/common/srp_sram_256x128.sv",
-    "build/eco/src/rtl/common/srp_sram_256x256.sv",
-    "build/eco/src/rtl/lane/srp_lane_cache.sv",
-    "build/eco/src/rtl/lane/srp_lane_ecmp.sv",
-    "build/eco/src/rtl/lane/srp_lane_label.sv",
-    "build/eco/src/rtl/lane/srp_lane.sv",
-    "build/eco/src/rtl/top/srp_core_reset.sv",
-    "build/eco/src/rtl/top/srp_request_stage.sv",
-    "build/eco/src/rtl/top/srp_path_select.sv",
-    "build/eco/src/rtl/top/srp_policy_lookup.sv",
-    "build/eco/src/rtl/top/srp_dispatch_queue.sv",
-    "build/eco/src/rtl/top/srp_list_read.sv",
-    "build/eco/src/rtl/top/srp_result_merge.sv",
-    "build/eco/src/rtl/top/srp_error_counters.sv",
-    "build/eco/src/rtl/top/srp_reg_port.sv",
-    "build/eco/src/rtl/top/srp_reg_core.sv",
-    "build/eco/src/rtl/top/lashio_srp.sv"
+    "build/grade_1g4/src/rtl/common/srp_config_pkg.sv",
+    "build/grade_1g4/src/rtl/common/srp_secded_enc.sv",
+    "build/grade_1g4/src/rtl/common/srp_secded_dec.sv",
+    "build/grade_1g4/src/rtl/common/srp_clock_gate.sv",
+    "build/grade_1g4/src/rtl/common/srp_sync.sv",
+    "build/grade_1g4/src/rtl/common/srp_reset_sync.sv",
+    "build/grade_1g4/src/rtl/common/srp_sram_256x64.sv",
+    "build/grade_1g4/src/rtl/common/srp_sram_256x128.sv",
+    "build/grade_1g4/src/rtl/common/srp_sram_256x256.sv",
+    "build/grade_1g4/src/rtl/lane/srp_lane_cache.sv",
+    "build/grade_1g4/src/rtl/lane/srp_lane_ecmp.sv",
+    "build/grade_1g4/src/rtl/lane/srp_lane_label.sv",
+    "build/grade_1g4/src/rtl/lane/srp_lane.sv",
+    "build/grade_1g4/src/rtl/top/srp_core_reset.sv",
+    "build/grade_1g4/src/rtl/top/srp_request_stage.sv",
+    "build/grade_1g4/src/rtl/top/srp_path_select.sv",
+    "build/grade_1g4/src/rtl/top/srp_policy_lookup.sv",
+    "build/grade_1g4/src/rtl/top/srp_dispatch_queue.sv",
+    "build/grade_1g4/src/rtl/top/srp_list_read.sv",
+    "build/grade_1g4/src/rtl/top/srp_result_merge.sv",
+    "build/grade_1g4/src/rtl/top/srp_error_counters.sv",
+    "build/grade_1g4/src/rtl/top/srp_reg_port.sv",
+    "build/grade_1g4/src/rtl/top/srp_reg_core.sv",
+    "build/grade_1g4/src/rtl/top/lashio_srp.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,11 +54,11 @@
   "bench": {
     "top": "lashio_srp_tb",
     "files": [
-      "build/eco/src/model/srp_model_pkg.sv",
-      "build/eco/src/tb/srp_bench_if.sv",
-      "build/eco/src/tb/srp_bench_pkg.sv",
-      "build/eco/src/tb/srp_tests_pkg.sv",
-      "build/eco/src/tb/lashio_srp_tb.sv"
+      "build/grade_1g4/src/model/srp_model_pkg.sv",
+      "build/grade_1g4/src/tb/srp_bench_if.sv",
+      "build/grade_1g4/src/tb/srp_bench_pkg.sv",
+      "build/grade_1g4/src/tb/srp_tests_pkg.sv",
+      "build/grade_1g4/src/tb/lashio_srp_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -79,7 +79,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco/src/model/srp_model_pkg.sv",
+  "model": "build/grade_1g4/src/model/srp_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",

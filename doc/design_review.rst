@@ -147,3 +147,69 @@ plan. A covering test marked *planned* has not run yet.
        one spare cycle.
      - bench ``test=workload`` and ``test=long`` figures against the goals
        ``bench_latency_cycles`` and ``bench_long_latency_cycles``
+
+2. Review of the 1.4 GHz grade
+==============================
+
+The grade's plan (specification section 13) and its limits were read once
+against the budgets before its flow was run. The findings that held are
+kept in the following table.
+
+.. list-table:: Findings on the 1.4 GHz grade
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - G1
+     - The plan gave the lane's port paths a loss of about 35 ps. That
+       holds for the lane alone. At the top and in flat timing a path
+       between the top and a lane loses the whole 86 ps, so every path
+       with less than 86 ps of slack at 0.8 ns fails, the top's port paths
+       included.
+     - high
+     - The whole 86 ps is counted on every path, and the released
+       databases are timed at 0.714 ns first and their misses sorted by
+       class.
+     - run K01 (lane, top with the lanes' views and flat, both modes,
+       slow and fast), then ``slack`` at both levels and the flat timing
+       check on the grade
+   * - G2
+     - With the specification's SRAM figures added to each SRAM's Liberty
+       power, the top's drop rises from 1.597% to about 1.72% at 1.4 GHz
+       on the same grid, which the M7 track rule, the M9 width rule and the
+       bump pitch leave little room to lower.
+     - high
+     - The grade's limits add to each SRAM only what brings it to the
+       specification's figure scaled to 1.4 GHz (2.24, 3.36 and 5.6 mW):
+       nothing to the 256x64 and 256x128, 2.0 mW to the 256x256. The 1.25
+       GHz limits keep the full figures.
+     - ``power`` and ``ir`` at both levels, each SRAM's power against the
+       scaled figure (runs K02 and K04; the command refuses the limits'
+       zero, so ``make power-1g4`` stands in)
+   * - G3
+     - SLVT leakage at 100 C and upsizing add power that the IR estimate
+       leaves out.
+     - medium
+     - SLVT only where a path needs it, and IR checked again after each
+       SLVT pass.
+     - ``ir`` after the lane and top flows of the grade (runs K02 and K04)
+   * - G4
+     - The plan kept 23 and 24 cycles while the limits accept 24 and 25,
+       and an extra list-correction stage was proposed.
+     - medium
+     - Not taken: the interface fixes 23 cycles and the testbench checks
+       them, so the depth stays. Logic may move between stages of the same
+       depth.
+     - bench ``test=workload`` and ``test=long`` on the grade
+   * - G5
+     - The limits capped only the die area, so a grade with another shape
+       or moved pins would pass and change the chip's floorplan.
+     - medium
+     - Goals hold the die width and height to the 1.25 GHz figures, and
+       each grade LEF is compared with the 1.25 GHz one in outline, pins
+       and pin layers.
+     - ``goals``; the own checks ``lef_1g4_lane`` and ``lef_1g4_top``

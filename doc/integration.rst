@@ -103,10 +103,14 @@ at three heights 5 um apart, twelve points a pad, which gives 336 VDD and
 288 VSS feed points (the sign-off configuration's bump file). A bump plan
 with fewer contacts a pad, or a coarser pitch, raises the drop.
 
-SRAM power is taken as 2 mW for each 256x64, 3 mW for each 256x128 and
-5 mW for each 256x256 macro. The SRAMs have typical-only views, so the
-power figures and the drop, and every timing figure on a path through an
-SRAM, are estimates. The top's power at the slow corner on the sustained
+The drop analysis takes each SRAM at its Liberty power on the sustained
+workload and adds 2 mW to each 256x64, 3 mW to each 256x128 and 5 mW to
+each 256x256. On the rebuilt release (run K01) a 256x64 so counts 3.5 +
+2.0 = 5.5 mW, 38.6 mW for a lane's seven, a 256x128 6.5 mW and a 256x256
+8.5 to 8.7 mW, so the drop is computed with more SRAM current than the
+specification's figures of 2, 3 and 5 mW. The SRAMs have typical-only
+views, so the power figures and the drop, and every timing figure on a
+path through an SRAM, are estimates. The top's power at the slow corner on the sustained
 workload is 232.7 mW, 220.1 mW of it in the macros (lanes and SRAMs, run
 S12).
 

@@ -252,9 +252,15 @@ each of its four straps at three heights, 5 um apart, which gives twelve
 feed points within the pad. The M7 straps reach the lanes' M6 pins.
 
 The static IR-drop limit of 2% per rail is split as 0.4% in the lane and
-1.6% at the top, because the drops of the two levels add. SRAM power is
-taken as 2 mW for each 256x64, 3 mW for each 256x128 and 5 mW for each
-256x256 macro.
+1.6% at the top, because the drops of the two levels add. The sign-off
+takes each SRAM at its Liberty power on the sustained workload and adds
+the limits' figure for it: 2 mW for each 256x64, 3 mW for each 256x128
+and 5 mW for each 256x256 at 1.25 GHz. Liberty gives each SRAM about 3.5
+mW at 1.25 GHz (run K01), so a 256x64 counts 5.5 mW and a lane's seven
+38.6 mW, and the drop is computed with more SRAM current than the
+specification's 2, 3 and 5 mW. The 1.4 GHz grade's limits add only what
+brings each SRAM to the specification's figure scaled to its clock
+(section 13).
 
 9. Clock tree
 =============
@@ -315,3 +321,64 @@ lane, the top, the lane after the change and the top after the change
 (run R02), with every own check passing at both levels before and after
 the change. The rebuilt layouts equal the signed-off ones (L08, E03 and
 T09), within the frozen outlines of section 11.
+
+13. The 1.4 GHz grade
+=====================
+
+The grade runs the same block at 1.4 GHz (0.714 ns), so that minimum-size
+packets take 85% of the cycles and 15% are left for table writes. It is
+built from the frozen RTL with the late change's patch, so adjacency SIDs
+take their label from the cache entry, and with two patches of its own to
+the request port and the register core (section 13.2). Ports, registers,
+cycle counts and throughput are those of the Lashio-SRP Interface
+Specification: 23 cycles for lists of up to four SIDs and 24 for longer
+ones. The modules, clocks, modes and port names are unchanged, and the
+sign-off configurations are ``srp_lane_1g4`` and ``lashio_srp_1g4``.
+
+13.1 Outline and budgets
+------------------------
+
+The grade keeps both outlines, the pin positions and layers, the reserved
+M7 tracks, the layer use and the lane's 52% starting utilization, so the
+chip's floorplan does not change. Its LEF views are compared with the
+1.25 GHz ones in outline, pins and pin layers by the own checks.
+
+The functional SDC of each level takes the core period from
+``CORE_PERIOD`` (800 ps by default, 714 ps in the grade), so both grades
+read the same constraint files. Uncertainty, the 5% OCV and the SRAMs'
+10% derate stay. The request input delay (360 ps), the result and ready
+output delay (400 ps), the register port (2.0 ns) and scan shift (10 ns)
+stay as absolute figures. The lane's boundary paths give the top 60% of
+the cycle, 428.4 ps, which leaves the lane 285.6 ps. The scan ports' own
+functional budget is 40% of the period, 285.6 ps.
+
+Every path with less than 86 ps of slack at 0.8 ns fails at 0.714 ns. The
+released databases timed at 0.714 ns (run K01) missed by up to 68.6 ps
+at the top, in the list word's SEC-DED correction, the register core's
+write word, the policy words, the request port and the error counters,
+and by 1.7 ps in the lane. The grade's own flows repair them at the new
+period, with SLVT where a path needs it, held at most at 28% of each
+level's cells.
+
+13.2 Request port
+-----------------
+
+``req_valid`` arrives 360 ps into the 714 ps cycle, and in the 1.25 GHz
+netlist it passed through the queue occupancy compare and the register
+core's next-state logic before ``acknowledge_level``, eight gates after
+190 um of channel from the west pins (run K03). The grade's two RTL
+patches keep the function and shorten that path. The request stage
+forms the write slot for both values of the edge's load from registers,
+and ``req_valid`` only selects between them. The register core forms its
+acknowledge from the next state with no write taken, which gives the same
+acknowledge in every state. Both patched modules are proved equal to the
+unpatched ones, and the bench passes on them.
+
+13.3 Power
+----------
+
+The grade's limits add to each SRAM only what brings it to the
+specification's figure scaled to 1.4 GHz (2.24, 3.36 and 5.6 mW): nothing
+to the 256x64 and 256x128, whose Liberty power on the workload is about
+3.9 mW at 1.4 GHz, and 2.0 mW to the 256x256. The split of the drop stays
+0.4% in the lane and 1.6% at the top.

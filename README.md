@@ -122,7 +122,12 @@ Closed:
 
 Open:
 - The top's static IR drop passes with little margin: 1.597% of the
-  supply on VSS (1.54% on VDD) against the 1.6% limit (S12, R02).
+  supply on VSS (1.54% on VDD) against the 1.6% limit (S12, R02). The
+  drop is computed with more SRAM current than the specification assumes:
+  the sign-off adds 2, 3 and 5 mW to each SRAM's Liberty power on the
+  workload (about 3.5 mW each), so a 256x64 counts 5.5 mW and the SRAMs
+  of each lane 38.6 mW, and 220.1 mW of the top's 232.7 mW is in the
+  lanes and SRAMs (run K01 on the rebuilt release).
 - The top's worst hold path (+0.7 ps at the fast corner, S12 and R02) is
   the scan input of `u_list.lane_valid[0]`.
 - Power, IR drop and every path through an SRAM rest on the SRAMs'
