@@ -51,6 +51,8 @@ GRADE_SOURCE := $(BUILD_DIR)/eco/stamps/source.done
 LANE_RTL      = $(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SOURCE)/rtl/lane/*.sv))
 TOP_RTL       = $(sort $(wildcard $(GRADE_COPY)/rtl/top/*.sv))
 GRADE_TOP_SOURCE := $(BUILD_DIR)/grade_1g4/stamps/source.done
+# The top's hold repair after the tree needs more buffers than the default
+GRADE_TOP     := POST_CTS_REPAIR_ARGS='-max_buffer_percent 50'
 GRADE_RTL     = LANE_RTL='$(LANE_RTL)' TOP_RTL='$(LANE_RTL) $(TOP_RTL)'
 else
 $(error GRADE must be empty (1.25 GHz) or 1g4 (1.4 GHz))
@@ -240,7 +242,7 @@ TOP_WORK    := $(BUILD_DIR)/lashio_srp$(GRADE_SUFFIX)
 TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/asap7/lashio_srp/base
 TOP_LOGS    := $(TOP_WORK)/logs/asap7/lashio_srp/base
-TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS)
+TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS) $(GRADE_TOP)
 TOP_SYNTH    = $(ORFS_SYNTH) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS)
 
 TOP_SDC   := $(wildcard constraints/lashio_srp/*.sdc)
@@ -293,7 +295,7 @@ top-report:
 # Clock tree, with timing repair on the built tree
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.done FORCE
-	@$(HASH) $@ "$(DONT_USE_CELLS)" $(TOP_STAMPS)/place.hash $(TOP_SDC) \
+	@$(HASH) $@ "$(DONT_USE_CELLS)$(GRADE_TOP)" $(TOP_STAMPS)/place.hash $(TOP_SDC) \
 	  flow/lashio_srp/backend.mk flow/lashio_srp/clock.tcl flow/lashio_srp/post_cts.tcl \
 	  $(CLOCK_LIB)
 

@@ -152,3 +152,36 @@ a port driver into every arc. Written with the driver, the top's arcs were
 up to 28 ps longer or shorter at the slow corner and 12 ps at the fast one
 (views of the top after the change from T09, before and after commit
 7f8c6f6).
+
+7. The 1.4 GHz grade
+====================
+
+The 1.4 GHz grade is the same macro in the same outline, with the same
+pins on the same layers, the same reserved M7 tracks and the same supply
+pins, so it drops into the chip's floorplan in place of the 1.25 GHz
+block. Its LEF equals the 1.25 GHz one in outline, pins and pin layers
+(own checks ``lef_1g4_lane`` and ``lef_1g4_top``). It runs ``clk`` at
+0.714 ns and ``reg_clk`` at 5.0 ns, with the ports, registers, latency
+and throughput of the Lashio-SRP Interface Specification.
+
+The insertion delay and skew at the grade's clock pins are listed in the
+following table (runs K02 and K04, extracted parasitics, the flow's final
+report).
+
+==============  ========  ===================  ==========  =============
+Clock pin       Corner    Insertion, mean      Skew        Registers
+==============  ========  ===================  ==========  =============
+top ``clk``     slow      416.3 ps             57.4 ps     3,491
+top ``clk``     fast      254.1 ps             34.6 ps     3,491
+lane ``clk``    slow      233.6 ps             38.4 ps     1,386
+==============  ========  ===================  ==========  =============
+
+The budgets at the top's ports are the 1.25 GHz ones of section 3 (360 ps
+input delay on the request port, 400 ps output delay on ``req_ready`` and
+the result port, 2.0 ns on the register port), now out of 714 ps. Across
+a lane's boundary the top takes 60% of the cycle, 428.4 ps, and the lane
+285.6 ps. The scan ports have 40% of the period in functional mode
+(285.6 ps) and 40% of 10 ns in shift mode.
+
+The grade's views are written by ``make handoff`` into
+``build/handoff_1g4``, in the same set as section 6.

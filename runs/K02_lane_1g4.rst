@@ -62,3 +62,16 @@ survivor stays listed as a weakness of the bench (the released lane has
 Flat timing of this lane inside the rebuilt released top at 0.714 ns
 gave hold +11.7 ps inside the lanes, so the lane keeps a hold margin at
 the top.
+
+A second run of the same configuration after the grade's bench sources
+moved to ``build/grade_1g4`` (same lane RTL, the patched top around it)
+gave the same figures and SIGNOFF OPEN, with ``power`` and ``ir`` open on
+the pending list.
+
+The lane's clock-tree stage was started again by mistake when the clock
+hook gained its argument variable for the grade's top (run K04), and its
+tree and global-route databases were written again before it was
+stopped. That variable is empty for the lane, so the hook runs as before;
+the stage stamps were brought up to date by hand, and the final database
+and views of this record stand. ``make signoff`` from a clean checkout
+builds the lane again from synthesis.

@@ -38,3 +38,6 @@ S12,lashio_srp,4ad51ff,signoff,17.4,0.0,0.7,0,0,73085.0,full top sign-off on T09
 E06,lashio_srp-eco,4ad51ff,signoff,17.4,0.0,0.7,0,0,73085.0,top of T09 with the changed lane of E03 and --record: SIGNOFF PASS (30 passed); frozen 25 of 25; own checks after the change all pass; make handoff built
 R01,all,79af8ac,release,,,,,,,signoff --release on L08 E03 T09 and T09 with E03: SIGNOFF PASS with all four configurations (29 30 30 31 passed); make signoff from a clean checkout not run
 R02,all,7f8c6f6,release,17.4,0.0,0.7,0,0,73085.0,make signoff SIGNOFF_FLAGS=--release from a clean checkout with an empty build/ (170 min): SIGNOFF PASS at all four configurations (29 30 30 31 passed); own checks 10/10 and 12/12; layouts equal to L08 E03 T09; make handoff built
+K01,all,8a4804d,timing at 0.714 ns,-68.6,-24050.0,0.7,,,,released databases rebuilt from 8a4804d timed at 0.714 ns: lane -1.7 ps (5 endpoints); top with lane views -68.6 ps (688 endpoints); flat top -68.6 ps lanes -26.5 ps; hold and shift pass; SRAM power of the 1.25 GHz sign-off per instance
+K02,srp_lane_1g4,082a06c,6_final,10.0,0.0,4.6,0,0,10994.9,grade lane in the frozen outline at 714 ps; SLVT 1.3%; LEF equal to the released lane's; sign-off 26 passed, power and ir stopped by the command on the locked macro_mw of 0.0
+K03,lashio_srp_1g4,413bf2c,3_5_place_dp,-46.7,-5424.7,,,,73085.0,grade top attempts on the request port: stock -143.5 ps at placement (RSZ-0060 in hold repair); fence GPL-0304; moves along the channel -215.5 -148.3 -370.2 -113.7 ps; two RTL patches -46.7 ps (policy words) with the request port at -29.5 ps

@@ -265,8 +265,9 @@ check-lef-1g4-top:
 # 256x128 SRAMs (power.macro_mw 0.0), and signoff 1.6d stops its power and
 # ir checks on a zero there. Until it takes the limits as they are, its own
 # power and ir checks run on copies of the grade's configurations, written
-# to the build folder, that add 1 nW to those SRAMs instead. The top's run
-# reads the lane's.
+# to the build folder, that add 1 nW to those SRAMs instead. A run of only
+# these checks does not carry the lane's power into the top, where the
+# lanes then counted 0 mW, so the top's copy takes the lane's figure.
 CHECK_POWER_DIR := $(CHECK_BUILD)/power_1g4
 
 .PHONY: power-1g4
@@ -284,8 +285,10 @@ power-1g4:
 	cd $(CHECK_ROOT) && status=0; \
 	signoff run $(CHECK_POWER_DIR)/srp_lane_1g4.toml --only power,ir -j $(CHECK_THREADS) \
 	  --out $(CHECK_POWER_DIR)/srp_lane_1g4 || status=1; \
+	lane_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(CHECK_POWER_DIR)/srp_lane_1g4/report.json) || status=1; \
+	sed -i "/^\[power\]/a macro_mw.srp_lane = $$lane_mw" $(CHECK_POWER_DIR)/lashio_srp_1g4.limits.toml; \
 	signoff run $(CHECK_POWER_DIR)/lashio_srp_1g4.toml --only power,ir -j $(CHECK_THREADS) \
-	  -D lane_report=$(CHECK_POWER_DIR)/srp_lane_1g4/report.json \
 	  --out $(CHECK_POWER_DIR)/lashio_srp_1g4 || status=1; \
 	for level in srp_lane_1g4 lashio_srp_1g4; do \
 	  grep -H fakeram $(CHECK_POWER_DIR)/$$level/power/instances.tsv || status=1; \

@@ -12,8 +12,10 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
-# Repair and legalize
-repair_timing_helper
+# Repair and legalize. At the 1.4 GHz grade the top's hold repair needed
+# more buffers than the resizer's default share of 20% of the instances
+# (RSZ-0060, run K04), so that grade raises it in POST_CTS_REPAIR_ARGS.
+repair_timing_helper {*}[env_var_or_empty POST_CTS_REPAIR_ARGS]
 detailed_placement
 check_placement -verbose
 

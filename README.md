@@ -10,6 +10,10 @@ result merge. The hardened partition `srp_lane` resolves one SID per cycle
 through a five-way SID cache, an ECMP group table and a neighbor SRGB
 table, and is placed four times.
 
+A 1.4 GHz grade of the same block (0.714 ns) is built beside it, in the
+same outlines and pins, with the late change and two RTL patches of its
+own (specification section 13); its status is given below.
+
 ![lashio_srp after routing](doc/images/lashio_srp_routed.png)
 
 The picture shows the routed top of run T09: the four lanes in the
@@ -163,6 +167,16 @@ to every sign-off run. Results go to `build/`,
 which every target can rebuild from the committed files. `NUM_CORES` sets
 the thread count (default 8).
 
+The 1.4 GHz grade builds with the same targets and `GRADE=1g4` (for
+example `make GRADE=1g4 top-final`), into `build/srp_lane_1g4` and
+`build/lashio_srp_1g4`, from the late change's sources with the patches
+in `grade/` (`make grade-source`). `make grade` builds both levels,
+`make grade-views` their hand-off views, `make own-checks-1g4` its own
+checks with the LEF comparisons, and `make power-1g4` the power and drop
+runs that stand in for the command's (see the pending list). `make
+signoff` runs the grade's steps after the 1.25 GHz ones, and `make
+handoff` writes the grade's views into `build/handoff_1g4`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -173,6 +187,7 @@ the thread count (default 8).
 | `constraints/` | SDC by level and mode (`flow`, `func`, `shift`) |
 | `flow/` | flow library and the settings, floorplan, power-grid, clock and ECO scripts of each block |
 | `eco/` | patches of the late change, its make targets and the hand-off target |
+| `grade/` | RTL patches of the 1.4 GHz grade, each with its reason |
 | `signoff/` | sign-off configurations, locked limits, bump feed points and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
 | `scripts/` | the project's own checks, the bump point generator and the layout picture |
