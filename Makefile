@@ -459,7 +459,8 @@ grade-views: grade
 # ============================================================================
 # The partition through placement with its timing report and floorplan
 # check, then the sign-off command's checks that need no layout and its
-# early constraint check on each level
+# early constraint check on each level, and the 1.4 GHz grade's bench on
+# its patched sources
 ci-flow: lane-place
 
 # Each sign-off run empties its own folder, so every one gets its own
@@ -473,3 +474,6 @@ ci: ci-flow top-synth
 	  --out $(BUILD_DIR)/signoff/ci_srp_lane_early
 	signoff run signoff/lashio_srp.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out $(BUILD_DIR)/signoff/ci_lashio_srp_early
+	$(MAKE) --no-print-directory grade-source
+	signoff run signoff/lashio_srp_1g4.toml --only lock,design,bench \
+	  --out $(BUILD_DIR)/signoff/ci_lashio_srp_1g4_function

@@ -39,6 +39,25 @@ lashio_srp-eco,setup_slack_ns,0.017422
 lashio_srp-eco,synth_cells,14813
 lashio_srp-eco,timed_endpoints,17760
 lashio_srp-eco,wire_length_um,257495
+lashio_srp_1g4,bench_cycles,9778
+lashio_srp_1g4,bench_latency_cycles,23
+lashio_srp_1g4,bench_long_latency_cycles,24
+lashio_srp_1g4,bench_long_results_per_cycle,0.5
+lashio_srp_1g4,bench_results_per_cycle,1
+lashio_srp_1g4,bench_workload_end_ns,6574.2
+lashio_srp_1g4,bench_workload_start_ns,5126.2
+lashio_srp_1g4,cell_area_um2,3159.41
+lashio_srp_1g4,core_area_um2,73085
+lashio_srp_1g4,die_area_um2,74326.1
+lashio_srp_1g4,excepted_endpoints,1420
+lashio_srp_1g4,exceptions,20
+lashio_srp_1g4,hold_slack_ns,0.000797
+lashio_srp_1g4,max_delays_ns,10.714
+lashio_srp_1g4,period_ns,0.714
+lashio_srp_1g4,setup_slack_ns,0.004796
+lashio_srp_1g4,synth_cells,14796
+lashio_srp_1g4,timed_endpoints,17744
+lashio_srp_1g4,wire_length_um,225772
 srp_lane,bench_cycles,9377
 srp_lane,bench_latency_cycles,23
 srp_lane,bench_long_latency_cycles,24

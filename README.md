@@ -148,7 +148,8 @@ The test command is `make ci` (run by `.ci/run`). It places the lane,
 synthesizes the top, checks that the late change's inputs are registers,
 runs the sign-off command's function checks (with coverage and mutants)
 at both levels and its early constraint check on the placed lane and the
-synthesized top, and holds the placed lane to the floorplan.
+synthesized top, holds the placed lane to the floorplan, and runs the
+1.4 GHz grade's bench on its patched sources.
 
 Other targets: `make lane-synth lane-place lane-cts lane-grt lane-route
 lane-final lane-abstract`, the same with `top-`, `make bumps`, `make
