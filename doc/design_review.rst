@@ -188,15 +188,16 @@ kept in the following table.
        nothing to the 256x64 and 256x128, 2.0 mW to the 256x256. The 1.25
        GHz limits keep the full figures.
      - ``power`` and ``ir`` at both levels, each SRAM's power against the
-       scaled figure (runs K02 and K04; the command refuses the limits'
-       zero, so ``make power-1g4`` stands in)
+       scaled figure (run K05; the command refuses the limits' zero, so
+       ``make power-1g4`` stands in)
    * - G3
      - SLVT leakage at 100 C and upsizing add power that the IR estimate
        leaves out.
      - medium
      - SLVT only where a path needs it, and IR checked again after each
        SLVT pass.
-     - ``ir`` after the lane and top flows of the grade (runs K02 and K04)
+     - ``ir`` after the grade's only SLVT pass at each level (run K05:
+       0.393% in the lane with 1.3% SLVT, 1.22% at the top with 4.2%)
    * - G4
      - The plan kept 23 and 24 cycles while the limits accept 24 and 25,
        and an extra list-correction stage was proposed.
@@ -213,3 +214,4 @@ kept in the following table.
        each grade LEF is compared with the 1.25 GHz one in outline, pins
        and pin layers.
      - ``goals``; the own checks ``lef_1g4_lane`` and ``lef_1g4_top``
+       (run K05)

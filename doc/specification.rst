@@ -9,7 +9,8 @@ Lashio-SRP is the segment-routing policy resolver of one packet pipeline of
 a carrier router ASIC. It takes a request for an endpoint and a color,
 finds the active candidate path of the policy, and resolves the path's
 segment list of up to eight SIDs into MPLS labels and the first SID's next
-hop. It is built in ASAP7 at 1.25 GHz and closed hierarchically. The top
+hop. It is built in ASAP7 at 1.25 GHz and closed hierarchically, and a
+1.4 GHz grade of it is built in the same outlines (section 13). The top
 level ``lashio_srp`` holds the request path, the policy and list tables, the
 register port and the result merge. The partition ``srp_lane`` resolves one
 SID per cycle and is placed four times, as ``u_lane0`` to ``u_lane3``.
@@ -382,3 +383,16 @@ specification's figure scaled to 1.4 GHz (2.24, 3.36 and 5.6 mW): nothing
 to the 256x64 and 256x128, whose Liberty power on the workload is about
 3.9 mW at 1.4 GHz, and 2.0 mW to the 256x256. The split of the drop stays
 0.4% in the lane and 1.6% at the top.
+
+13.4 Status
+-----------
+
+Both levels of the grade close at 0.714 ns with extracted parasitics in
+both modes at every corner (setup +10.0 and +4.8 ps, hold +4.9 and +0.8
+ps in the lane and the top) and in flat timing, and every own check
+passes (run K05). The sign-off command gives SIGNOFF OPEN at both levels,
+because it stops its power and drop checks on the zero additions of the
+grade's limits. With 1 nW in place of each zero, the lane draws 33.7 mW
+and drops 0.393%, and the top with its lanes 176.7 mW and 1.22%. Release
+1.1 is not declared, since ``make signoff`` has not run end to end from a
+clean checkout with both grades.

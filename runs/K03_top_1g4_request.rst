@@ -74,7 +74,8 @@ state. With both patches the synthesized netlist's worst request path
 arrives at 475.7 ps (slack +196.8 ps at ``write_slot``, no wires), and
 ``acknowledge_level`` no longer depends on ``req_valid``. That covers the
 channel's wire from the pin to the hub, so the move of attempts 3 to 6
-was taken out of the flow (it stands in commit 082a06c).
+was taken out of the flow (the script of attempt 4 stands in commit
+082a06c).
 
 Both patched modules were proved equal to the late change's RTL with
 Yosys (``equiv_make``, ``equiv_simple -seq 5``, ``equiv_induct -seq 5``,

@@ -41,3 +41,5 @@ R02,all,7f8c6f6,release,17.4,0.0,0.7,0,0,73085.0,make signoff SIGNOFF_FLAGS=--re
 K01,all,8a4804d,timing at 0.714 ns,-68.6,-24050.0,0.7,,,,released databases rebuilt from 8a4804d timed at 0.714 ns: lane -1.7 ps (5 endpoints); top with lane views -68.6 ps (688 endpoints); flat top -68.6 ps lanes -26.5 ps; hold and shift pass; SRAM power of the 1.25 GHz sign-off per instance
 K02,srp_lane_1g4,082a06c,6_final,10.0,0.0,4.6,0,0,10994.9,grade lane in the frozen outline at 714 ps; SLVT 1.3%; LEF equal to the released lane's; sign-off 26 passed, power and ir stopped by the command on the locked macro_mw of 0.0
 K03,lashio_srp_1g4,413bf2c,3_5_place_dp,-46.7,-5424.7,,,,73085.0,grade top attempts on the request port: stock -143.5 ps at placement (RSZ-0060 in hold repair); fence GPL-0304; moves along the channel -215.5 -148.3 -370.2 -113.7 ps; two RTL patches -46.7 ps (policy words) with the request port at -29.5 ps
+K04,lashio_srp_1g4,0763b57,6_final,4.8,0.0,0.8,0,0,73085.0,grade top with both patches on the lane of K02: routed clean; 5253 hold buffers after the tree with max_buffer_percent 50; SLVT 4.2%; insertion 416.3 ps and skew 57.4 ps at SS
+K05,all_1g4,637770d,signoff,4.8,0.0,0.8,0,0,73085.0,grade sign-off with --record: SIGNOFF OPEN at both levels (lane 26 passed open power ir; top 26 passed open power ir levels); own checks 12/12; power-1g4 stand-in 33.7 mW 0.393% lane and 176.7 mW 1.22% top

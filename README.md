@@ -23,7 +23,8 @@ L08) is in `doc/images/srp_lane_routed.png`.
 
 ## Sign-off status
 
-Release 1.0 is declared at commit 7f8c6f6. From a clean checkout of that
+This section is the 1.25 GHz design. Release 1.0 is declared at commit
+7f8c6f6. From a clean checkout of that
 commit with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` ran
 once end to end in 170 minutes (run R02): it rebuilt both levels, the
 late change and the reassembled top, ran the own checks at both levels
@@ -44,8 +45,9 @@ in the record of R02).
 The lane's frozen outline meets its die-area goal (11,453 um2,
 `--only lock,placement,goals` at commit 7de1825). The project's own
 checks pass on both designs (`make own-checks` and `make own-checks-eco`,
-10 of 10 and 12 of 12 in R02), flat timing included. The pending list is
-empty.
+10 of 10 and 12 of 12 in R02), flat timing included. The pending list
+holds only rows of the 1.4 GHz grade, which is described in its own
+section below and is not signed off.
 
 ## Targets and results
 
@@ -81,6 +83,44 @@ SRAMs' typical-only views and are estimates.
 | Late change (ECO) | equivalent, outline and pins frozen | lane: 0 frozen items changed, 1,386 of 1,386 registers proved; top: 25 of 25 frozen items unchanged, changed lane's LEF equal to the frozen one | E03, E06 |
 | Lane size | 4,762 cells (corrected size, specification section 6) | 4,734 synthesized, 6,744 placed | S07 |
 | Top size, own cells | 14,874 cells (corrected size, specification section 6) | 14,813 synthesized, 22,318 placed | S12, T09 |
+
+## The 1.4 GHz grade
+
+The grade runs both levels at 0.714 ns in the released outlines, pins and
+layers (specification section 13). It is built with `GRADE=1g4` from the
+late change's sources and the two patches in `grade/`, which shorten the
+request port's path (run K03) and are proved equal to the unpatched
+modules. Both levels give SIGNOFF OPEN: every check that ran passes, and
+the open ones are the sign-off command's stop on the grade's locked SRAM
+power additions of 0.0 (pending rows starting with `tool:`), for which
+`make power-1g4` stands in. Release 1.1 is not declared, because `make
+signoff` has not run end to end from a clean checkout with both grades.
+
+| Level | Configuration | Database | Verdict | Run |
+|---|---|---|---|---|
+| `srp_lane` | `signoff/srp_lane_1g4.toml` | K02 | SIGNOFF OPEN, 26 passed; power, ir open (fault of the command) | K05 (commit 413bf2c) |
+| `lashio_srp` | `signoff/lashio_srp_1g4.toml` | K04 | SIGNOFF OPEN, 26 passed; power, ir, levels open (fault of the command) | K05 (commit 0763b57) |
+
+The grade's targets against its results are listed in the following
+table. Figures on paths through the SRAMs, and power and IR drop, are
+estimates, as for the 1.25 GHz design. The routed grade top of run K04
+is in `doc/images/lashio_srp_1g4_routed.png`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, lane sign-off | 0.714 ns, no negative slack, both modes, every corner | setup +10.0 ps, hold +4.9 ps (36 of 36 items) | K05 on K02 |
+| Core clock, top sign-off | 0.714 ns, no negative slack, both modes, every corner | setup +4.8 ps, hold +0.8 ps (36 of 36 items) | K05 on K04 |
+| Flat timing across both levels | no negative slack, both modes, slow and fast | func setup +21.8 ps top, +10.0 ps in the lanes; hold +0.8 ps top, +11.7 ps in the lanes; shift passes | own checks, K05 |
+| Lane boundary budget | top 60% of the cycle | 428.4 ps input and output delay | K05 |
+| Clock trees | -- | lane 233.6 ps insertion, 38.4 ps skew; top 416.3 ps, 57.4 ps skew, 21.7 ps port skew, 47.7 ps slew | K02, K04, K05 |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.393%; top 1.17% VDD, 1.22% VSS (stand-in) | `make power-1g4`, K05 |
+| SRAM power against the scaled figure | 2.24, 3.36, 5.6 mW | 3.91 to 3.96, 3.92 to 3.94, 5.93 and 5.97 mW | `make power-1g4`, K05 |
+| Power on the workload | -- | lane 33.7 mW, top 176.7 mW with four lanes (stand-in) | `make power-1g4`, K05 |
+| Latency and throughput | 23 and 24 cycles, 1 and 0.5 per cycle | 23, 24, 1.0, 0.5 | bench, K05 |
+| Mutants and coverage | 85% and 70%; 90% lines and branches | lane 29/30, 20/20; top 30/30, 20/20; top 99.3%, 99.1% | K05 |
+| SLVT share | at most 28% of cells | lane 1.3%, top 4.2% | own checks, K05 |
+| Outline and pins | the 1.25 GHz LEF views | equal in outline, pins and pin layers at both levels; die 333.90 x 222.60 um | own checks, goals, K05 |
+| Reserved M7 tracks, channels, utilization | as the 1.25 GHz design | 1,739 of 1,739 blocked, 11.59 um widest channel, lane 52.0% | own checks, K05 |
 
 ## Status
 
@@ -124,7 +164,34 @@ Closed:
 - Release 1.0: `make signoff` from a clean checkout with the release bars
   (R02, commit 7f8c6f6).
 
+- The 1.4 GHz grade at both levels (K02 to K05): the released databases
+  timed at 0.714 ns and their misses sorted by class (K01), the grade's
+  lane and top routed clean and closed with slack at every corner and in
+  flat timing, its own checks (12 of 12) and the LEF comparisons with the
+  1.25 GHz views, and the SRAM power that the 1.25 GHz drop analysis
+  takes stated in the documents (K01).
+
 Open:
+- The grade is not signed off: the sign-off command stops its `power` and
+  `ir` checks on the grade's locked `macro_mw` of 0.0 for the 256x64 and
+  256x128 (a fault of the command, pending rows starting with `tool:`),
+  and the top's `levels` check then finds the lane's run open. `make
+  power-1g4` runs the same checks with 1 nW in place of the zero and
+  stands in (K05).
+- Release 1.1 is not declared: `make signoff SIGNOFF_FLAGS=--release` has
+  not run end to end from a clean checkout with both grades, and `make
+  handoff` has not run end to end since the grade was added (the grade's
+  views were written by their own targets, K05).
+- The 1.25 GHz design was not rebuilt after the grade's shared changes
+  (the core period variable of both functional SDCs and flow settings,
+  `ABC_CLOCK_PERIOD_IN_PS` from it, the view and clock-hook recipes and
+  the flat-timing check's list of failing endpoints), each of which reads
+  the released values when no grade is set; its layouts were not compared
+  with L08, E03 and T09 again, and it was not signed off again.
+- The grade's lane keeps one surviving mutant (bit 7 of the reset value
+  of `write_marker`, a spurious SRGB write after a reset); the released
+  lane also catches 29 of 30, and the testbench is locked while the grade
+  is built.
 - The top's static IR drop passes with little margin: 1.597% of the
   supply on VSS (1.54% on VDD) against the 1.6% limit (S12, R02). The
   drop is computed with more SRAM current than the specification assumes:
