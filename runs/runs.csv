@@ -43,3 +43,4 @@ K02,srp_lane_1g4,082a06c,6_final,10.0,0.0,4.6,0,0,10994.9,grade lane in the froz
 K03,lashio_srp_1g4,413bf2c,3_5_place_dp,-46.7,-5424.7,,,,73085.0,grade top attempts on the request port: stock -143.5 ps at placement (RSZ-0060 in hold repair); fence GPL-0304; moves along the channel -215.5 -148.3 -370.2 -113.7 ps; two RTL patches -46.7 ps (policy words) with the request port at -29.5 ps
 K04,lashio_srp_1g4,0763b57,6_final,4.8,0.0,0.8,0,0,73085.0,grade top with both patches on the lane of K02: routed clean; 5253 hold buffers after the tree with max_buffer_percent 50; SLVT 4.2%; insertion 416.3 ps and skew 57.4 ps at SS
 K05,all_1g4,637770d,signoff,4.8,0.0,0.8,0,0,73085.0,grade sign-off with --record: SIGNOFF OPEN at both levels (lane 26 passed open power ir; top 26 passed open power ir levels); own checks 12/12; power-1g4 stand-in 33.7 mW 0.393% lane and 176.7 mW 1.22% top
+K06,all,254657a,3_5_place_dp,,,,,,,1.25 GHz lane rebuilt at 254657a: final DEF equal to the rebuild of 8a4804d apart from the date; top databases byte-equal through placement; later top stages and the late change not rebuilt

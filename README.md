@@ -116,7 +116,7 @@ is in `doc/images/lashio_srp_1g4_routed.png`.
 | Static IR drop | 0.4% lane, 1.6% top | lane 0.393%; top 1.17% VDD, 1.22% VSS (stand-in) | `make power-1g4`, K05 |
 | SRAM power against the scaled figure | 2.24, 3.36, 5.6 mW | 3.91 to 3.96, 3.92 to 3.94, 5.93 and 5.97 mW | `make power-1g4`, K05 |
 | Power on the workload | -- | lane 33.7 mW, top 176.7 mW with four lanes (stand-in) | `make power-1g4`, K05 |
-| Latency and throughput | 23 and 24 cycles, 1 and 0.5 per cycle | 23, 24, 1.0, 0.5 | bench, K05 |
+| Latency and throughput | at most 24 and 25 cycles; 1 and 0.5 results per cycle | 23, 24, 1.0, 0.5 | bench, K05 |
 | Mutants and coverage | 85% and 70%; 90% lines and branches | lane 29/30, 20/20; top 30/30, 20/20; top 99.3%, 99.1% | K05 |
 | SLVT share | at most 28% of cells | lane 1.3%, top 4.2% | own checks, K05 |
 | Outline and pins | the 1.25 GHz LEF views | equal in outline, pins and pin layers at both levels; die 333.90 x 222.60 um | own checks, goals, K05 |
@@ -182,12 +182,13 @@ Open:
   not run end to end from a clean checkout with both grades, and `make
   handoff` has not run end to end since the grade was added (the grade's
   views were written by their own targets, K05).
-- The 1.25 GHz design was not rebuilt after the grade's shared changes
-  (the core period variable of both functional SDCs and flow settings,
-  `ABC_CLOCK_PERIOD_IN_PS` from it, the view and clock-hook recipes and
-  the flat-timing check's list of failing endpoints), each of which reads
-  the released values when no grade is set; its layouts were not compared
-  with L08, E03 and T09 again, and it was not signed off again.
+- The 1.25 GHz design after the grade's shared changes (the core period
+  variable of both functional SDCs and flow settings, the view and
+  clock-hook recipes): the lane rebuilt at commit 254657a equals the
+  rebuild of 8a4804d apart from the date line, and the top's databases are
+  byte-equal through placement (run K06). The top's later stages, the
+  late change and the reassembled top were not rebuilt, and the 1.25 GHz
+  design was not signed off again, at this commit.
 - The grade's lane keeps one surviving mutant (bit 7 of the reset value
   of `write_marker`, a spurious SRGB write after a reset); the released
   lane also catches 29 of 30, and the testbench is locked while the grade
