@@ -445,7 +445,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1g4
 
 .PHONY: grade grade-lane grade-views
 
-grade-lane:
+# The lane's sign-off reads the grade's source copy, not the late change's
+grade-lane: grade-source
 	$(GRADE_MAKE) lane-final lane-abstract
 
 grade: grade-lane
