@@ -193,4 +193,6 @@ for the sign-off command's checks). These are estimates on the SRAMs'
 typical-only views.
 
 The grade's views are written by ``make handoff`` into
-``build/handoff_1g4``, in the same set as section 6.
+``build/handoff_1g4``, in the same set as section 6, and the grade lane's
+Liberty views also hold ``scan_mode`` low. Both folders were built by
+``make handoff`` after the clean rebuild of run R03.

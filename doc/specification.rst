@@ -312,8 +312,8 @@ Level           Outline (die)        Die area      Core area
 ``lashio_srp``  333.90 x 222.60 um   74,326.1 um2  73,128.8 um2
 ==============  ===================  ============  ============
 
-12. Release 1.0
-===============
+12. Releases
+============
 
 Release 1.0 is commit 7f8c6f6. From a clean checkout of it with an empty
 build folder, ``make signoff`` with the release bars rebuilt both levels,
@@ -322,6 +322,19 @@ lane, the top, the lane after the change and the top after the change
 (run R02), with every own check passing at both levels before and after
 the change. The rebuilt layouts equal the signed-off ones (L08, E03 and
 T09), within the frozen outlines of section 11.
+
+Release 1.1 is commit 8e35634 and adds the 1.4 GHz grade of section 13.
+From a clean checkout of 4d7cd49 with an empty build folder, ``make
+signoff`` with the release bars rebuilt both grades (run R03). The four
+configurations of release 1.0 gave SIGNOFF PASS with the figures of R02,
+and every own check passed. The grade's layouts equal those of K02 and
+K04, and each of its figures equals that of K05. The grade is not signed
+off, because the sign-off command stops its power and drop checks on the
+grade's limits (section 13.4). The grade lane's sign-off also found no
+RTL in that run, because it started before the grade's sources were
+copied. Commit 8e35634 orders the two, and its clean checkout built the
+grade's lane and passed the same checks (run R04). ``make handoff`` then
+wrote the views of both grades.
 
 13. The 1.4 GHz grade
 =====================
@@ -393,6 +406,8 @@ ps in the lane and the top) and in flat timing, and every own check
 passes (run K05). The sign-off command gives SIGNOFF OPEN at both levels,
 because it stops its power and drop checks on the zero additions of the
 grade's limits. With 1 nW in place of each zero, the lane draws 33.7 mW
-and drops 0.393%, and the top with its lanes 176.7 mW and 1.22%. Release
-1.1 is not declared, since ``make signoff`` has not run end to end from a
-clean checkout with both grades.
+and drops 0.393%, and the top with its lanes 176.7 mW and 1.22%. A
+clean rebuild with the release bars gave the same layouts and figures,
+with SIGNOFF FAIL at both levels on the same checks only, because the
+release bars take no pending row (run R03). The grade is part of release
+1.1 and is not signed off.

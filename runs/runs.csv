@@ -44,3 +44,5 @@ K03,lashio_srp_1g4,413bf2c,3_5_place_dp,-46.7,-5424.7,,,,73085.0,grade top attem
 K04,lashio_srp_1g4,0763b57,6_final,4.8,0.0,0.8,0,0,73085.0,grade top with both patches on the lane of K02: routed clean; 5253 hold buffers after the tree with max_buffer_percent 50; SLVT 4.2%; insertion 416.3 ps and skew 57.4 ps at SS
 K05,all_1g4,637770d,signoff,4.8,0.0,0.8,0,0,73085.0,grade sign-off with --record: SIGNOFF OPEN at both levels (lane 26 passed open power ir; top 26 passed open power ir levels); own checks 12/12; power-1g4 stand-in 33.7 mW 0.393% lane and 176.7 mW 1.22% top
 K06,all,254657a,3_5_place_dp,,,,,,,1.25 GHz lane rebuilt at 254657a: final DEF equal to the rebuild of 8a4804d apart from the date; top databases byte-equal through placement; later top stages and the late change not rebuilt
+R03,all,4d7cd49,release,4.8,0.0,0.7,0,0,73085.0,make signoff SIGNOFF_FLAGS=--release from a clean checkout with both grades (188 min): SIGNOFF PASS at the four 1.25 GHz configurations with R02's figures; grade lane FAIL on design bench coverage mutants gatesim record (source copy not yet made) then 27 passed on rerun; grade top 27 passed; both grades fail only power ir levels (command's stop on macro_mw 0.0); own checks 10/10 12/12 12/12; layouts equal to K06 K02 K04; make handoff built both grades
+R04,srp_lane_1g4,8e35634,signoff,10.0,0.0,4.9,0,0,10994.9,clean checkout of 8e35634: make grade-lane made the source copies and the lane (11 min); sign-off with --release 27 passed, failed power ir (command's stop); final DEF equal to K02

@@ -12,7 +12,8 @@ table, and is placed four times.
 
 A 1.4 GHz grade of the same block (0.714 ns) is built beside it, in the
 same outlines and pins, with the late change and two RTL patches of its
-own (specification section 13); its status is given below.
+own (specification section 13). Release 1.1 (commit 8e35634) holds both
+grades; the grade is not signed off, as given below.
 
 ![lashio_srp after routing](doc/images/lashio_srp_routed.png)
 
@@ -24,7 +25,7 @@ L08) is in `doc/images/srp_lane_routed.png`.
 ## Sign-off status
 
 This section is the 1.25 GHz design. Release 1.0 is declared at commit
-7f8c6f6. From a clean checkout of that
+7f8c6f6, and release 1.1 at commit 8e35634. From a clean checkout of 7f8c6f6
 commit with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` ran
 once end to end in 170 minutes (run R02): it rebuilt both levels, the
 late change and the reassembled top, ran the own checks at both levels
@@ -33,19 +34,23 @@ on all four configurations; `make handoff` then built every view. The
 rebuilt layouts equal the signed-off ones of L08, E03 and T09, and R02
 gave the same slack, skew, slew, IR drop, power, mutant, coverage, size
 and own-check figures as the runs that the table below names (compared
-in the record of R02).
+in the record of R02). For release 1.1, the same command from a clean
+checkout of 4d7cd49 rebuilt both grades in 188 minutes (run R03) and gave
+SIGNOFF PASS on the same four configurations with the same figures; the
+lane's final DEF equals that of the earlier rebuilds apart from the date
+line.
 
 | Level | Configuration | Database | Verdict | Run |
 |---|---|---|---|---|
-| `srp_lane` | `signoff/srp_lane.toml` | L08 | SIGNOFF PASS, 29 passed | S07 (commit 97064ed), R02 (commit 7f8c6f6, release) |
-| `srp_lane` after the change | `signoff/srp_lane_eco.toml` | E03 | SIGNOFF PASS, 30 passed | E03, R02 (release) |
-| `lashio_srp` | `signoff/lashio_srp.toml` | T09 | SIGNOFF PASS, 30 passed | S12 (commit 4ad51ff), R02 (release) |
-| `lashio_srp` after the change | `signoff/lashio_srp_eco.toml` | T09 with the lane of E03 | SIGNOFF PASS, 31 passed | E06 (commit 4ad51ff), R02 (release) |
+| `srp_lane` | `signoff/srp_lane.toml` | L08 | SIGNOFF PASS, 29 passed | S07 (commit 97064ed), R02 (commit 7f8c6f6, release 1.0), R03 (commit 4d7cd49, release 1.1) |
+| `srp_lane` after the change | `signoff/srp_lane_eco.toml` | E03 | SIGNOFF PASS, 30 passed | E03, R02, R03 (release) |
+| `lashio_srp` | `signoff/lashio_srp.toml` | T09 | SIGNOFF PASS, 30 passed | S12 (commit 4ad51ff), R02, R03 (release) |
+| `lashio_srp` after the change | `signoff/lashio_srp_eco.toml` | T09 with the lane of E03 | SIGNOFF PASS, 31 passed | E06 (commit 4ad51ff), R02, R03 (release) |
 
 The lane's frozen outline meets its die-area goal (11,453 um2,
 `--only lock,placement,goals` at commit 7de1825). The project's own
 checks pass on both designs (`make own-checks` and `make own-checks-eco`,
-10 of 10 and 12 of 12 in R02), flat timing included. The pending list
+10 of 10 and 12 of 12 in R02 and R03), flat timing included. The pending list
 holds only rows of the 1.4 GHz grade, which is described in its own
 section below and is not signed off.
 
@@ -93,13 +98,15 @@ request port's path (run K03) and are proved equal to the unpatched
 modules. Both levels give SIGNOFF OPEN: every check that ran passes, and
 the open ones are the sign-off command's stop on the grade's locked SRAM
 power additions of 0.0 (pending rows starting with `tool:`), for which
-`make power-1g4` stands in. Release 1.1 is not declared, because `make
-signoff` has not run end to end from a clean checkout with both grades.
+`make power-1g4` stands in. The grade is in release 1.1 and is not
+signed off. With the release bars a pending row does not count, so the
+clean rebuild of run R03 gave SIGNOFF FAIL at both levels on these
+checks only, with the layouts of K02 and K04 and the figures of K05.
 
 | Level | Configuration | Database | Verdict | Run |
 |---|---|---|---|---|
-| `srp_lane` | `signoff/srp_lane_1g4.toml` | K02 | SIGNOFF OPEN, 26 passed; power, ir open (fault of the command) | K05 (commit 413bf2c) |
-| `lashio_srp` | `signoff/lashio_srp_1g4.toml` | K04 | SIGNOFF OPEN, 26 passed; power, ir, levels open (fault of the command) | K05 (commit 0763b57) |
+| `srp_lane` | `signoff/srp_lane_1g4.toml` | K02 | SIGNOFF OPEN, 26 passed; power, ir open (fault of the command) | K05 (commit 413bf2c); R04 with the release bars (commit 8e35634): 27 passed, power, ir failed |
+| `lashio_srp` | `signoff/lashio_srp_1g4.toml` | K04 | SIGNOFF OPEN, 26 passed; power, ir, levels open (fault of the command) | K05 (commit 0763b57); R03 with the release bars (commit 4d7cd49): 27 passed, power, ir, levels failed |
 
 The grade's targets against its results are listed in the following
 table. Figures on paths through the SRAMs, and power and IR drop, are
@@ -163,6 +170,15 @@ Closed:
   port driver of its functional SDC, as the lane's are (commit 7f8c6f6).
 - Release 1.0: `make signoff` from a clean checkout with the release bars
   (R02, commit 7f8c6f6).
+- Release 1.1, commit 8e35634: `make signoff` with the release bars from
+  a clean checkout of 4d7cd49 rebuilt both grades in 188 minutes (R03).
+  The 1.25 GHz design signed off again at all four configurations with
+  the figures of R02, and the grade's layouts and figures equal those of
+  K02, K04 and K05. The grade lane's sign-off found no RTL in that run,
+  because it started before the grade's sources were copied; commit
+  8e35634 orders the two, and from its clean checkout the grade's lane
+  and its sign-off passed every check but the command's power stop (R04).
+  `make handoff` then built the views of both grades (R03).
 
 - The 1.4 GHz grade at both levels (K02 to K05): the released databases
   timed at 0.714 ns and their misses sorted by class (K01), the grade's
@@ -178,17 +194,13 @@ Open:
   and the top's `levels` check then finds the lane's run open. `make
   power-1g4` runs the same checks with 1 nW in place of the zero and
   stands in (K05).
-- Release 1.1 is not declared: `make signoff SIGNOFF_FLAGS=--release` has
-  not run end to end from a clean checkout with both grades, and `make
-  handoff` has not run end to end since the grade was added (the grade's
-  views were written by their own targets, K05).
-- The 1.25 GHz design after the grade's shared changes (the core period
-  variable of both functional SDCs and flow settings, the view and
-  clock-hook recipes): the lane rebuilt at commit 254657a equals the
-  rebuild of 8a4804d apart from the date line, and the top's databases are
-  byte-equal through placement (run K06). The top's later stages, the
-  late change and the reassembled top were not rebuilt, and the 1.25 GHz
-  design was not signed off again, at this commit.
+- `make signoff` was not run end to end at commit 8e35634 itself, only
+  at its parent 4d7cd49 (R03); the one change between them is the order
+  of the grade's source copy and lane, checked by R04.
+- The top's routed database and the late change's were compared with the
+  signed-off ones by their sign-off figures only in R03, since the
+  databases of R02 were no longer on the machine; the lane's DEF and the
+  top's placed database were compared in full (K06, R03).
 - The grade's lane keeps one surviving mutant (bit 7 of the reset value
   of `write_marker`, a spurious SRGB write after a reset); the released
   lane also catches 29 of 30, and the testbench is locked while the grade
