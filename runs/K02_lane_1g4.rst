@@ -59,6 +59,12 @@ for that, and the testbench is locked while the grade is built, so the
 survivor stays listed as a weakness of the bench (the released lane has
 29 of 30 as well).
 
+Correction (run K08). The stop was a fault of the grade's limits, not of
+the command: ``macro_mw`` is an addition and must be above zero, so an
+entry of 0.0 is refused. The locked limits now leave out the entry of a
+macro with nothing added, the two pending rows are gone, and the lane
+gives SIGNOFF PASS.
+
 Flat timing of this lane inside the rebuilt released top at 0.714 ns
 gave hold +11.7 ps inside the lanes, so the lane keeps a hold margin at
 the top.

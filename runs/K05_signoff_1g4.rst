@@ -66,6 +66,12 @@ No SRAM falls below its scaled figure. The lane draws 33.7 mW and drops
 plan's 0.28% and 1.25%. The lane's drop, checked after its only SLVT pass
 (1.3% of cells), keeps 0.007% in hand.
 
+Correction (run K08). The open checks came from the grade's limits, not
+from the command, which documents ``macro_mw`` as an addition that must be
+above zero. The locked limits now have no entry for a macro with nothing
+added. The five pending rows and ``make power-1g4`` are gone, and the
+command's own runs give SIGNOFF PASS at both levels.
+
 Own checks of the grade (``make own-checks-1g4``): 12 of 12 pass.
 
 .. code-block:: text

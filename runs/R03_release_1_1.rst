@@ -135,3 +135,9 @@ grade's functional SDC files carry the 714 ps clock, the others 800 ps.
 
 Not run here: ``make signoff`` was not repeated end to end at 8e35634;
 only the grade lane's targets and sign-off were (R04).
+
+Correction (run K08). The grade's ``power`` and ``ir`` failures in R03
+and R04 came from the ``macro_mw`` entries of 0.0 in the grade's limits,
+which the command refuses because an addition must be above zero, and not
+from a fault of the command. The limits were corrected, and the grade
+signs off at both levels with the command's own figures (K08).

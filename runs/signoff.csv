@@ -54,6 +54,7 @@ lashio_srp_1g4,exceptions,20
 lashio_srp_1g4,hold_slack_ns,0.000797
 lashio_srp_1g4,max_delays_ns,10.714
 lashio_srp_1g4,period_ns,0.714
+lashio_srp_1g4,power_mw,176.743
 lashio_srp_1g4,setup_slack_ns,0.004796
 lashio_srp_1g4,synth_cells,14796
 lashio_srp_1g4,timed_endpoints,17744
@@ -110,6 +111,7 @@ srp_lane_1g4,excepted_endpoints,0
 srp_lane_1g4,exceptions,4
 srp_lane_1g4,hold_slack_ns,0.004889
 srp_lane_1g4,period_ns,0.714
+srp_lane_1g4,power_mw,33.7425
 srp_lane_1g4,setup_slack_ns,0.009984
 srp_lane_1g4,synth_cells,4802
 srp_lane_1g4,timed_endpoints,6708

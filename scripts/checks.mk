@@ -258,43 +258,6 @@ check-lef-1g4-top:
 	  python3 $(CHECK_ROOT)/scripts/check_lef.py --name lef_1g4_top $(CHECK_RELEASED_TOP_LEF) \
 	  $(CHECK_GRADE_TOP_BASE)/lashio_srp.lef
 
-# ----------------------------------------------------------------------------
-# Power and drop of the grade, standing in for the sign-off command's
-# ----------------------------------------------------------------------------
-# The grade's limits add nothing to the Liberty power of the 256x64 and
-# 256x128 SRAMs (power.macro_mw 0.0), and signoff 1.6d stops its power and
-# ir checks on a zero there. Until it takes the limits as they are, its own
-# power and ir checks run on copies of the grade's configurations, written
-# to the build folder, that add 1 nW to those SRAMs instead. A run of only
-# these checks does not carry the lane's power into the top, where the
-# lanes then counted 0 mW, so the top's copy takes the lane's figure.
-CHECK_POWER_DIR := $(CHECK_BUILD)/power_1g4
-
-.PHONY: power-1g4
-
-power-1g4:
-	@rm -rf $(CHECK_POWER_DIR)
-	@mkdir -p $(CHECK_POWER_DIR)
-	cd $(CHECK_ROOT) && for level in srp_lane_1g4 lashio_srp_1g4; do \
-	  sed -E 's/^(macro_mw\.[A-Za-z0-9_]+ *= *)0\.0( |$$)/\10.000001\2/' signoff/$$level.limits.toml \
-	    >$(CHECK_POWER_DIR)/$$level.limits.toml || exit 1; \
-	  ! cmp -s signoff/$$level.limits.toml $(CHECK_POWER_DIR)/$$level.limits.toml || exit 1; \
-	  sed "s|\"signoff/$$level.limits.toml\"|\"$(CHECK_POWER_DIR)/$$level.limits.toml\"|" signoff/$$level.toml \
-	    >$(CHECK_POWER_DIR)/$$level.toml || exit 1; \
-	done
-	cd $(CHECK_ROOT) && status=0; \
-	signoff run $(CHECK_POWER_DIR)/srp_lane_1g4.toml --only power,ir -j $(CHECK_THREADS) \
-	  --out $(CHECK_POWER_DIR)/srp_lane_1g4 || status=1; \
-	lane_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-	  $(CHECK_POWER_DIR)/srp_lane_1g4/report.json) || status=1; \
-	sed -i "/^\[power\]/a macro_mw.srp_lane = $$lane_mw" $(CHECK_POWER_DIR)/lashio_srp_1g4.limits.toml; \
-	signoff run $(CHECK_POWER_DIR)/lashio_srp_1g4.toml --only power,ir -j $(CHECK_THREADS) \
-	  --out $(CHECK_POWER_DIR)/lashio_srp_1g4 || status=1; \
-	for level in srp_lane_1g4 lashio_srp_1g4; do \
-	  grep -H fakeram $(CHECK_POWER_DIR)/$$level/power/instances.tsv || status=1; \
-	done; \
-	exit $$status
-
 # A pin of the 1.25 GHz top's LEF is moved along its edge
 CHECK_BAD_TOP_LEF := $(CHECK_GRADE_DIR)/selftest/lashio_srp_moved_pin.lef
 

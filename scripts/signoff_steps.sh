@@ -82,8 +82,6 @@ if step grade_lane_flow $MAKE_CMD --no-print-directory grade-lane; then
     step grade_top_signoff signoff run signoff/lashio_srp_1g4.toml -j "$pair" $flags \
       --out "$BUILD_DIR/signoff/lashio_srp_1g4"
     wait "$grade_checks_branch"
-    # Stands in for the grade's power and ir checks, which the command stops
-    step power_1g4 $MAKE_CMD --no-print-directory power-1g4
   fi
 fi
 
@@ -92,7 +90,7 @@ echo "Steps of make signoff"
 status=0
 for name in top_flow lane_signoff lane_eco_signoff eco_top own_checks top_signoff \
     own_checks_eco top_eco_signoff grade_lane_flow grade_lane_signoff grade_top_flow \
-    top_views own_checks_1g4 grade_top_signoff power_1g4; do
+    top_views own_checks_1g4 grade_top_signoff; do
   if [ -f "$logs/$name.rc" ]; then
     rc=$(cat "$logs/$name.rc")
     case $name in
