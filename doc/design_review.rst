@@ -188,15 +188,24 @@ kept in the following table.
        nothing to the 256x64 and 256x128, 2.0 mW to the 256x256. The 1.25
        GHz limits keep the full figures.
      - ``power`` and ``ir`` at both levels, each SRAM's power against the
-       scaled figure (run K05; the command refuses the limits' zero, so
-       ``make power-1g4`` stands in)
+       scaled figure (run K08)
+   * - G2a
+     - The grade's limits gave the 256x64 and the 256x128 a ``macro_mw``
+       of 0.0. An addition must be above zero, so the sign-off stopped
+       its ``power`` and ``ir`` checks at both levels, and the top's
+       ``levels`` check followed (runs K02, K05 and R03).
+     - high
+     - The zero entries are taken out of both grade limits. A macro with
+       nothing added has no entry and counts at its Liberty power.
+     - ``power``, ``ir`` and ``levels`` in the grade's sign-off at both
+       levels (run K08)
    * - G3
      - SLVT leakage at 100 C and upsizing add power that the IR estimate
        leaves out.
      - medium
      - SLVT only where a path needs it, and IR checked again after each
        SLVT pass.
-     - ``ir`` after the grade's only SLVT pass at each level (run K05:
+     - ``ir`` after the grade's only SLVT pass at each level (run K08:
        0.393% in the lane with 1.3% SLVT, 1.22% at the top with 4.2%)
    * - G4
      - The plan kept 23 and 24 cycles while the limits accept 24 and 25,

@@ -184,13 +184,13 @@ a lane's boundary the top takes 60% of the cycle, 428.4 ps, and the lane
 (285.6 ps) and 40% of 10 ns in shift mode.
 
 On the sustained workload at the slow corner the grade's lane draws
-33.7 mW and the top with its four lanes 176.7 mW. Each SRAM counts at its
-Liberty power (3.9 to 4.0 mW at 1.4 GHz), and each 256x256 gets 2.0 mW
-more, which brings every SRAM to at least the specification's figure
-scaled to 1.4 GHz. The drop is 0.393% in the lane and 1.17% on VDD and
-1.22% on VSS at the top (run K05, from ``make power-1g4``, which stands in
-for the sign-off command's checks). These are estimates on the SRAMs'
-typical-only views.
+33.74 mW and the top with its four lanes 176.74 mW. Each SRAM counts at
+its Liberty power (3.91 to 3.97 mW at 1.4 GHz), and each 256x256 gets
+2.0 mW more, which brings every SRAM to at least the specification's
+figure scaled to 1.4 GHz. The drop is 0.393% in the lane and 1.17% on
+VDD and 1.22% on VSS at the top, from the sign-off command's power and
+drop checks (run K08). These are estimates on the SRAMs' typical-only
+views.
 
 The grade's views are written by ``make handoff`` into
 ``build/handoff_1g4``, in the same set as section 6, and the grade lane's

@@ -328,9 +328,9 @@ From a clean checkout of 4d7cd49 with an empty build folder, ``make
 signoff`` with the release bars rebuilt both grades (run R03). The four
 configurations of release 1.0 gave SIGNOFF PASS with the figures of R02,
 and every own check passed. The grade's layouts equal those of K02 and
-K04, and each of its figures equals that of K05. The grade is not signed
-off, because the sign-off command stops its power and drop checks on the
-grade's limits (section 13.4). The grade lane's sign-off also found no
+K04, and each of its figures equals that of K05. The grade was not
+signed off in that release, because its power and drop checks stopped on
+the additions of 0.0 that the grade's limits then held (section 13.4). The grade lane's sign-off also found no
 RTL in that run, because it started before the grade's sources were
 copied. Commit 8e35634 orders the two, and its clean checkout built the
 grade's lane and passed the same checks (run R04). ``make handoff`` then
@@ -394,8 +394,9 @@ unpatched ones, and the bench passes on them.
 The grade's limits add to each SRAM only what brings it to the
 specification's figure scaled to 1.4 GHz (2.24, 3.36 and 5.6 mW): nothing
 to the 256x64 and 256x128, whose Liberty power on the workload is about
-3.9 mW at 1.4 GHz, and 2.0 mW to the 256x256. The split of the drop stays
-0.4% in the lane and 1.6% at the top.
+3.9 mW at 1.4 GHz, and 2.0 mW to the 256x256. An addition must be above
+zero, so the two SRAMs with nothing added have no entry in the limits.
+The split of the drop stays 0.4% in the lane and 1.6% at the top.
 
 13.4 Status
 -----------
@@ -403,11 +404,10 @@ to the 256x64 and 256x128, whose Liberty power on the workload is about
 Both levels of the grade close at 0.714 ns with extracted parasitics in
 both modes at every corner (setup +10.0 and +4.8 ps, hold +4.9 and +0.8
 ps in the lane and the top) and in flat timing, and every own check
-passes (run K05). The sign-off command gives SIGNOFF OPEN at both levels,
-because it stops its power and drop checks on the zero additions of the
-grade's limits. With 1 nW in place of each zero, the lane draws 33.7 mW
-and drops 0.393%, and the top with its lanes 176.7 mW and 1.22%. A
-clean rebuild with the release bars gave the same layouts and figures,
-with SIGNOFF FAIL at both levels on the same checks only, because the
-release bars take no pending row (run R03). The grade is part of release
-1.1 and is not signed off.
+passes. The sign-off command gives SIGNOFF PASS at both levels (run K08).
+On the workload at the slow corner the lane draws 33.74 mW and drops
+0.393% of the supply, and the top with its four lanes draws 176.74 mW and
+drops 1.22%. The first sign-off runs of the grade (K02, K05 and the clean
+rebuild of R03) stopped the power and drop checks, because the grade's
+limits then gave the 256x64 and 256x128 additions of 0.0, which the
+command refuses.

@@ -28,6 +28,11 @@ ps on the scan input of ``u_list.stage6_word[38]``. The released top needed
 832 for 3,864 endpoints; the setup repair had swapped 1,062 cells to
 SLVT here against 165.
 
+Correction (run K07). The released top's figure of 832 is the repair's
+summary line after its buffer counter restarted. Its tree database holds
+4,977 hold buffers, so the released repair needed about as many as the
+grade's first attempt inserted.
+
 Attempt 2 fenced the 25 cells behind ``req_valid`` (an exclusive region
 at the west end of the channel). The global placer diverged on the
 region:

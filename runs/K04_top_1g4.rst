@@ -40,6 +40,11 @@ the repair ``-max_buffer_percent 50`` (``POST_CTS_REPAIR_ARGS``, empty
 for every other run); it then inserted 5,253 hold buffers and met the 20
 ps margin at every endpoint (+20.0 ps). The released top took 832.
 
+Correction (run K07). The released top's 832 counts only the buffers
+after its repair restarted the counter. Its tree database holds 4,977, and
+the final databases hold 5,245 (released) and 5,496 (grade) hold buffers,
+about 70% of them for the 20 ps margin.
+
 Detailed routing converged in five iterations (4998, 514, 371, 2, 0
 markers). The route ECO buffered one clock pin 65.7 um from its leaf
 (``u_list.lane_valid[0]``) and delayed two scan inputs for hold. The

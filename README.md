@@ -12,8 +12,9 @@ table, and is placed four times.
 
 A 1.4 GHz grade of the same block (0.714 ns) is built beside it, in the
 same outlines and pins, with the late change and two RTL patches of its
-own (specification section 13). Release 1.1 (commit 8e35634) holds both
-grades; the grade is not signed off, as given below.
+own (specification section 13). The grade gives SIGNOFF PASS at both
+levels (run K08). Release 1.1 (commit 8e35634) holds both grades, with
+the grade not yet signed off in it.
 
 ![lashio_srp after routing](doc/images/lashio_srp_routed.png)
 
@@ -50,9 +51,8 @@ line.
 The lane's frozen outline meets its die-area goal (11,453 um2,
 `--only lock,placement,goals` at commit 7de1825). The project's own
 checks pass on both designs (`make own-checks` and `make own-checks-eco`,
-10 of 10 and 12 of 12 in R02 and R03), flat timing included. The pending list
-holds only rows of the 1.4 GHz grade, which is described in its own
-section below and is not signed off.
+10 of 10 and 12 of 12 in R02 and R03), flat timing included. The pending
+list holds no row of the sign-off command.
 
 ## Targets and results
 
@@ -95,18 +95,17 @@ The grade runs both levels at 0.714 ns in the released outlines, pins and
 layers (specification section 13). It is built with `GRADE=1g4` from the
 late change's sources and the two patches in `grade/`, which shorten the
 request port's path (run K03) and are proved equal to the unpatched
-modules. Both levels give SIGNOFF OPEN: every check that ran passes, and
-the open ones are the sign-off command's stop on the grade's locked SRAM
-power additions of 0.0 (pending rows starting with `tool:`), for which
-`make power-1g4` stands in. The grade is in release 1.1 and is not
-signed off. With the release bars a pending row does not count, so the
-clean rebuild of run R03 gave SIGNOFF FAIL at both levels on these
-checks only, with the layouts of K02 and K04 and the figures of K05.
+modules. Both levels give SIGNOFF PASS with the sign-off command's own
+power and drop checks (run K08, commit 8253e01). Until then the grade's
+limits gave the 256x64 and 256x128 SRAMs power additions of 0.0, which
+the command refuses because an addition must be above zero, so the power
+and drop checks stopped in K02, K05, R03 and R04 and the grade was not
+signed off in release 1.1. The limits now leave those entries out.
 
 | Level | Configuration | Database | Verdict | Run |
 |---|---|---|---|---|
-| `srp_lane` | `signoff/srp_lane_1g4.toml` | K02 | SIGNOFF OPEN, 26 passed; power, ir open (fault of the command) | K05 (commit 413bf2c); R04 with the release bars (commit 8e35634): 27 passed, power, ir failed |
-| `lashio_srp` | `signoff/lashio_srp_1g4.toml` | K04 | SIGNOFF OPEN, 26 passed; power, ir, levels open (fault of the command) | K05 (commit 0763b57); R03 with the release bars (commit 4d7cd49): 27 passed, power, ir, levels failed |
+| `srp_lane` | `signoff/srp_lane_1g4.toml` | K02 | SIGNOFF PASS, 28 passed | K08 (commit 8253e01) |
+| `lashio_srp` | `signoff/lashio_srp_1g4.toml` | K04 | SIGNOFF PASS, 29 passed | K08 (commit 8253e01) |
 
 The grade's targets against its results are listed in the following
 table. Figures on paths through the SRAMs, and power and IR drop, are
@@ -120,9 +119,10 @@ is in `doc/images/lashio_srp_1g4_routed.png`.
 | Flat timing across both levels | no negative slack, both modes, slow and fast | func setup +21.8 ps top, +10.0 ps in the lanes; hold +0.8 ps top, +11.7 ps in the lanes; shift passes | own checks, K05 |
 | Lane boundary budget | top 60% of the cycle | 428.4 ps input and output delay | K05 |
 | Clock trees | -- | lane 233.6 ps insertion, 38.4 ps skew; top 416.3 ps, 57.4 ps skew, 21.7 ps port skew, 47.7 ps slew | K02, K04, K05 |
-| Static IR drop | 0.4% lane, 1.6% top | lane 0.393%; top 1.17% VDD, 1.22% VSS (stand-in) | `make power-1g4`, K05 |
-| SRAM power against the scaled figure | 2.24, 3.36, 5.6 mW | 3.91 to 3.96, 3.92 to 3.94, 5.93 and 5.97 mW | `make power-1g4`, K05 |
-| Power on the workload | -- | lane 33.7 mW, top 176.7 mW with four lanes (stand-in) | `make power-1g4`, K05 |
+| Static IR drop | 0.4% lane, 1.6% top | lane 0.393% VDD, 0.296% VSS; top 1.171% VDD, 1.217% VSS | K08 |
+| SRAM power against the scaled figure | 2.24, 3.36, 5.6 mW | 3.91 to 3.96, 3.92 to 3.94, 5.93 and 5.97 mW (`power/instances.tsv`, with the 2.0 mW added to each 256x256) | K08 |
+| Power on the workload | -- | lane 33.74 mW, top 176.74 mW with four lanes | K08 |
+| Hold buffers in the final top | -- | 5,496 (5,245 in the 1.25 GHz top), about 70% for the 20 ps repair margin | K07 |
 | Latency and throughput | at most 24 and 25 cycles; 1 and 0.5 results per cycle | 23, 24, 1.0, 0.5 | bench, K05 |
 | Mutants and coverage | 85% and 70%; 90% lines and branches | lane 29/30, 20/20; top 30/30, 20/20; top 99.3%, 99.1% | K05 |
 | SLVT share | at most 28% of cells | lane 1.3%, top 4.2% | own checks, K05 |
@@ -177,7 +177,8 @@ Closed:
   K02, K04 and K05. The grade lane's sign-off found no RTL in that run,
   because it started before the grade's sources were copied; commit
   8e35634 orders the two, and from its clean checkout the grade's lane
-  and its sign-off passed every check but the command's power stop (R04).
+  and its sign-off passed every check but power and drop, which stopped on
+  the zero power additions that the grade's limits then held (R04).
   `make handoff` then built the views of both grades (R03).
 
 - The 1.4 GHz grade at both levels (K02 to K05): the released databases
@@ -186,14 +187,20 @@ Closed:
   flat timing, its own checks (12 of 12) and the LEF comparisons with the
   1.25 GHz views, and the SRAM power that the 1.25 GHz drop analysis
   takes stated in the documents (K01).
+- The grade signed off at both levels by the command, with its own power
+  and drop checks, once the zero power additions were taken out of its
+  limits (K08). The pending rows that blamed the command, and the `make
+  power-1g4` runs that stood in for it, are gone. The hold buffers of both
+  final tops were counted and sorted by endpoint class (K07).
 
 Open:
-- The grade is not signed off: the sign-off command stops its `power` and
-  `ir` checks on the grade's locked `macro_mw` of 0.0 for the 256x64 and
-  256x128 (a fault of the command, pending rows starting with `tool:`),
-  and the top's `levels` check then finds the lane's run open. `make
-  power-1g4` runs the same checks with 1 nW in place of the zero and
-  stands in (K05).
+- The grade's hold buffers are a cost of area and power: its final top
+  holds 5,496 of them (3,793 on scan inputs, 1,331 on flop data pins,
+  370 on SRAM inputs at the fast corner), against 5,245 in the 1.25 GHz
+  top. About 70% of them in each top are there only for the 20 ps margin
+  of the hold repair, and the grade's extra 251 follow mostly from its
+  SLVT launching flops (K07). Earlier records gave the 1.25 GHz top 832,
+  which is the repair's count after its counter restarted.
 - `make signoff` was not run end to end at commit 8e35634 itself, only
   at its parent 4d7cd49 (R03); the one change between them is the order
   of the grade's source copy and lane, checked by R04.
@@ -212,6 +219,9 @@ Open:
   workload (about 3.5 mW each), so a 256x64 counts 5.5 mW and the SRAMs
   of each lane 38.6 mW, and 220.1 mW of the top's 232.7 mW is in the
   lanes and SRAMs (run K01 on the rebuilt release).
+- The grade lane's static IR drop passes with little margin: 0.3925% on
+  VDD against the 0.4% limit (K08), at the clock buffer of the SRGB
+  table's SRAM.
 - The top's worst hold path (+0.7 ps at the fast corner, S12 and R02) is
   the scan input of `u_list.lane_valid[0]`.
 - Power, IR drop and every path through an SRAM rest on the SRAMs'
@@ -253,8 +263,7 @@ example `make GRADE=1g4 top-final`), into `build/srp_lane_1g4` and
 `build/lashio_srp_1g4`, from the late change's sources with the patches
 in `grade/` (`make grade-source`). `make grade` builds both levels,
 `make grade-views` their hand-off views, `make own-checks-1g4` its own
-checks with the LEF comparisons, and `make power-1g4` the power and drop
-runs that stand in for the command's (see the pending list). `make
+checks with the LEF comparisons. `make
 signoff` runs the grade's steps after the 1.25 GHz ones, and `make
 handoff` writes the grade's views into `build/handoff_1g4`.
 
@@ -271,7 +280,7 @@ handoff` writes the grade's views into `build/handoff_1g4`.
 | `grade/` | RTL patches of the 1.4 GHz grade, each with its reason |
 | `signoff/` | sign-off configurations, locked limits, bump feed points and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
-| `scripts/` | the project's own checks, the bump point generator and the layout picture |
+| `scripts/` | the project's own checks, the bump point generator, the layout picture and the hold buffer count |
 | `tests/cases/` | bad inputs for the own checks |
 | `doc/` | specification, interface, review, integration and ECO notes |
 | `runs/` | run table, sign-off figures and run records |
