@@ -88,15 +88,15 @@ codeword position that is not a power of two, check bit ``j`` covers the
 positions with bit ``j`` set, and the last check bit is even parity over
 the whole word. The memories are listed in the following table.
 
-===============  =====  ==============================  ==========================================
-Table            Level  Macros                          Entry
-===============  =====  ==============================  ==========================================
-Policy           top    4 ``fakeram_256x128``           120 data + 8 check, way by bucket half
-List             top    2 ``fakeram7_256x256``          two halves of four SIDs, 112 + 8 each
-SID cache        lane   ``CACHE_WAYS`` ``fakeram_256x64`` 57 data + 7 check, one macro per way
-ECMP groups      lane   1 ``fakeram_256x64``            member count and six neighbor indices
-Neighbor SRGB    lane   1 ``fakeram_256x64``            valid, base, size, next hop
-===============  =====  ==============================  ==========================================
+===============  =====  ==================================  ==========================================
+Table            Level  Macros                              Entry
+===============  =====  ==================================  ==========================================
+Policy           top    4 ``fakeram_256x128``               120 data + 8 check, way by bucket half
+List             top    2 ``fakeram7_256x256``              two halves of four SIDs, 112 + 8 each
+SID cache        lane   ``CACHE_WAYS`` ``fakeram_256x64``   57 data + 7 check, one macro per way
+ECMP groups      lane   1 ``fakeram_256x64``                member count and six neighbor indices
+Neighbor SRGB    lane   1 ``fakeram_256x64``                valid, base, size, next hop
+===============  =====  ==================================  ==========================================
 
 Every macro sits behind a wrapper, and its read data is used only by a
 register in the cycle after its enable. A macro's enable is low in every
@@ -336,6 +336,14 @@ copied. Commit 8e35634 orders the two, and its clean checkout built the
 grade's lane and passed the same checks (run R04). ``make handoff`` then
 wrote the views of both grades.
 
+Release 1.2 is commit 8253e01, and signs off the grade. From a clean
+checkout of it with an empty build folder, ``make signoff`` with the
+release bars gave SIGNOFF PASS at all six configurations (run R05): the
+four of release 1.0 with the figures of R02 and R03, and the grade's lane
+and top with the command's own power and drop checks, after the grade's
+limits lost their additions of 0.0. Every own check passed at every
+level, and every final layout equals that of R03.
+
 13. The 1.4 GHz grade
 =====================
 
@@ -404,7 +412,9 @@ The split of the drop stays 0.4% in the lane and 1.6% at the top.
 Both levels of the grade close at 0.714 ns with extracted parasitics in
 both modes at every corner (setup +10.0 and +4.8 ps, hold +4.9 and +0.8
 ps in the lane and the top) and in flat timing, and every own check
-passes. The sign-off command gives SIGNOFF PASS at both levels (run K08).
+passes. The sign-off command gives SIGNOFF PASS at both levels (run K08),
+and again with the release bars in the clean rebuild of release 1.2 (run
+R05).
 On the workload at the slow corner the lane draws 33.74 mW and drops
 0.393% of the supply, and the top with its four lanes draws 176.74 mW and
 drops 1.22%. The first sign-off runs of the grade (K02, K05 and the clean

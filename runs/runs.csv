@@ -48,3 +48,4 @@ R03,all,4d7cd49,release,4.8,0.0,0.7,0,0,73085.0,make signoff SIGNOFF_FLAGS=--rel
 R04,srp_lane_1g4,8e35634,signoff,10.0,0.0,4.9,0,0,10994.9,clean checkout of 8e35634: make grade-lane made the source copies and the lane (11 min); sign-off with --release 27 passed, failed power ir (command's stop); final DEF equal to K02
 K07,lashio_srp_1g4,8253e01,6_final,,,,,,,hold buffers counted in both final tops of R03 by scripts/hold_buffers.tcl: 5245 released (832 was the count after the repair's counter restarted; 4977 after the tree) and 5496 grade; fast corner 3793 scan inputs 1331 data 370 SRAM in the grade; about 70% for the 20 ps margin
 K08,all_1g4,8253e01,signoff,4.8,0.0,0.8,0,0,73085.0,grade sign-off with --record after the zero macro_mw entries left the limits: SIGNOFF PASS lane 28 passed and top 29 passed; power 33.74 and 176.74 mW; drop 0.3925% lane 1.217% top; own checks 11/12 then lef_1g4_top passed against R03's 1.25 GHz LEF
+R05,all,8253e01,release,4.8,0.0,0.7,0,0,73085.0,make signoff SIGNOFF_FLAGS=--release from a clean checkout with both grades (214 min): SIGNOFF PASS at all six configurations (29 30 30 31 and grade 29 30 passed); own checks 10/10 12/12 12/12; every report figure and final DEF equal to R03 (1.25 GHz) and K08 (grade); release 1.2

@@ -12,9 +12,8 @@ table, and is placed four times.
 
 A 1.4 GHz grade of the same block (0.714 ns) is built beside it, in the
 same outlines and pins, with the late change and two RTL patches of its
-own (specification section 13). The grade gives SIGNOFF PASS at both
-levels (run K08). Release 1.1 (commit 8e35634) holds both grades, with
-the grade not yet signed off in it.
+own (specification section 13). Release 1.2 (commit 8253e01) holds both
+grades, each signed off at both levels (run R05).
 
 ![lashio_srp after routing](doc/images/lashio_srp_routed.png)
 
@@ -25,33 +24,38 @@ L08) is in `doc/images/srp_lane_routed.png`.
 
 ## Sign-off status
 
-This section is the 1.25 GHz design. Release 1.0 is declared at commit
-7f8c6f6, and release 1.1 at commit 8e35634. From a clean checkout of 7f8c6f6
-commit with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` ran
-once end to end in 170 minutes (run R02): it rebuilt both levels, the
-late change and the reassembled top, ran the own checks at both levels
-before and after the change, and gave SIGNOFF PASS with the release bars
-on all four configurations; `make handoff` then built every view. The
-rebuilt layouts equal the signed-off ones of L08, E03 and T09, and R02
-gave the same slack, skew, slew, IR drop, power, mutant, coverage, size
-and own-check figures as the runs that the table below names (compared
-in the record of R02). For release 1.1, the same command from a clean
-checkout of 4d7cd49 rebuilt both grades in 188 minutes (run R03) and gave
-SIGNOFF PASS on the same four configurations with the same figures; the
-lane's final DEF equals that of the earlier rebuilds apart from the date
-line.
+Release 1.2 is declared at commit 8253e01. From a clean checkout of it
+with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` ran once
+end to end in 214 minutes (run R05). It rebuilt both levels of both
+grades, the late change and the reassembled top, ran every own check, and
+gave SIGNOFF PASS with the release bars on all six configurations. Every
+figure in the six reports equals that of the previous runs (R03 for the
+1.25 GHz design, K08 for the grade), and every final DEF equals that of
+R03 apart from the date line. `make handoff` then built the views of both
+grades. Later commits change documents only.
+
+This section is the 1.25 GHz design. Release 1.0 is commit 7f8c6f6 and
+release 1.1 commit 8e35634. From a clean checkout of 7f8c6f6 with an
+empty `build/`, the same command ran in 170 minutes (run R02) and gave
+SIGNOFF PASS on all four configurations. The rebuilt layouts equal the
+signed-off ones of L08, E03 and T09, and R02 gave the same slack, skew,
+slew, IR drop, power, mutant, coverage, size and own-check figures as the
+runs that the table below names (compared in the record of R02). For
+release 1.1, the same command from a clean checkout of 4d7cd49 rebuilt
+both grades in 188 minutes (run R03) with the same figures on these four
+configurations.
 
 | Level | Configuration | Database | Verdict | Run |
 |---|---|---|---|---|
-| `srp_lane` | `signoff/srp_lane.toml` | L08 | SIGNOFF PASS, 29 passed | S07 (commit 97064ed), R02 (commit 7f8c6f6, release 1.0), R03 (commit 4d7cd49, release 1.1) |
-| `srp_lane` after the change | `signoff/srp_lane_eco.toml` | E03 | SIGNOFF PASS, 30 passed | E03, R02, R03 (release) |
-| `lashio_srp` | `signoff/lashio_srp.toml` | T09 | SIGNOFF PASS, 30 passed | S12 (commit 4ad51ff), R02, R03 (release) |
-| `lashio_srp` after the change | `signoff/lashio_srp_eco.toml` | T09 with the lane of E03 | SIGNOFF PASS, 31 passed | E06 (commit 4ad51ff), R02, R03 (release) |
+| `srp_lane` | `signoff/srp_lane.toml` | L08 | SIGNOFF PASS, 29 passed | S07 (commit 97064ed), R02 (commit 7f8c6f6, release 1.0), R03 (commit 4d7cd49, release 1.1), R05 (commit 8253e01, release 1.2) |
+| `srp_lane` after the change | `signoff/srp_lane_eco.toml` | E03 | SIGNOFF PASS, 30 passed | E03, R02, R03, R05 (release) |
+| `lashio_srp` | `signoff/lashio_srp.toml` | T09 | SIGNOFF PASS, 30 passed | S12 (commit 4ad51ff), R02, R03, R05 (release) |
+| `lashio_srp` after the change | `signoff/lashio_srp_eco.toml` | T09 with the lane of E03 | SIGNOFF PASS, 31 passed | E06 (commit 4ad51ff), R02, R03, R05 (release) |
 
 The lane's frozen outline meets its die-area goal (11,453 um2,
 `--only lock,placement,goals` at commit 7de1825). The project's own
 checks pass on both designs (`make own-checks` and `make own-checks-eco`,
-10 of 10 and 12 of 12 in R02 and R03), flat timing included. The pending
+10 of 10 and 12 of 12 in R02, R03 and R05), flat timing included. The pending
 list holds no row of the sign-off command.
 
 ## Targets and results
@@ -96,7 +100,8 @@ layers (specification section 13). It is built with `GRADE=1g4` from the
 late change's sources and the two patches in `grade/`, which shorten the
 request port's path (run K03) and are proved equal to the unpatched
 modules. Both levels give SIGNOFF PASS with the sign-off command's own
-power and drop checks (run K08, commit 8253e01). Until then the grade's
+power and drop checks (run K08, commit 8253e01), and again with the release bars in the clean
+rebuild of release 1.2 (R05). Until then the grade's
 limits gave the 256x64 and 256x128 SRAMs power additions of 0.0, which
 the command refuses because an addition must be above zero, so the power
 and drop checks stopped in K02, K05, R03 and R04 and the grade was not
@@ -104,8 +109,8 @@ signed off in release 1.1. The limits now leave those entries out.
 
 | Level | Configuration | Database | Verdict | Run |
 |---|---|---|---|---|
-| `srp_lane` | `signoff/srp_lane_1g4.toml` | K02 | SIGNOFF PASS, 28 passed | K08 (commit 8253e01) |
-| `lashio_srp` | `signoff/lashio_srp_1g4.toml` | K04 | SIGNOFF PASS, 29 passed | K08 (commit 8253e01) |
+| `srp_lane` | `signoff/srp_lane_1g4.toml` | K02 | SIGNOFF PASS, 28 passed (29 with the record check) | K08 (commit 8253e01), R05 (release 1.2) |
+| `lashio_srp` | `signoff/lashio_srp_1g4.toml` | K04 | SIGNOFF PASS, 29 passed (30 with the record check) | K08 (commit 8253e01), R05 (release 1.2) |
 
 The grade's targets against its results are listed in the following
 table. Figures on paths through the SRAMs, and power and IR drop, are
@@ -192,6 +197,10 @@ Closed:
   limits (K08). The pending rows that blamed the command, and the `make
   power-1g4` runs that stood in for it, are gone. The hold buffers of both
   final tops were counted and sorted by endpoint class (K07).
+- Release 1.2, commit 8253e01: `make signoff` with the release bars from
+  a clean checkout of that commit, SIGNOFF PASS at all six configurations,
+  own checks 10 of 10, 12 of 12 and 12 of 12, every report figure and
+  final DEF equal to those of R03 and K08 (R05).
 
 Open:
 - The grade's hold buffers are a cost of area and power: its final top
@@ -201,17 +210,13 @@ Open:
   of the hold repair, and the grade's extra 251 follow mostly from its
   SLVT launching flops (K07). Earlier records gave the 1.25 GHz top 832,
   which is the repair's count after its counter restarted.
-- `make signoff` was not run end to end at commit 8e35634 itself, only
-  at its parent 4d7cd49 (R03); the one change between them is the order
-  of the grade's source copy and lane, checked by R04.
-- The top's routed database and the late change's were compared with the
-  signed-off ones by their sign-off figures only in R03, since the
-  databases of R02 were no longer on the machine; the lane's DEF and the
-  top's placed database were compared in full (K06, R03).
+- The 1.25 GHz top's routed database and the late change's were compared
+  with those of R02 by their sign-off figures only, since the databases
+  of R02 were no longer on the machine. R05's equal R03's in full.
 - The grade's lane keeps one surviving mutant (bit 7 of the reset value
   of `write_marker`, a spurious SRGB write after a reset); the released
-  lane also catches 29 of 30, and the testbench is locked while the grade
-  is built.
+  lane also catches 29 of 30. The testbench is locked, so no test was
+  added for it.
 - The top's static IR drop passes with little margin: 1.597% of the
   supply on VSS (1.54% on VDD) against the 1.6% limit (S12, R02). The
   drop is computed with more SRAM current than the specification assumes:
