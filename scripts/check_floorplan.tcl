@@ -25,12 +25,17 @@ proc expect {condition message} {
 
 proc finish {} {
   puts "[llength $::failures] failed, $::passes passed"
-  exit [expr {[llength $::failures] ? 1 : 0}]
+  if {[llength $::failures]} {
+    puts "CHECK floorplan FAIL [llength $::failures] failed, first: [lindex $::failures 0]"
+    exit 1
+  }
+  puts "CHECK floorplan PASS $::passes passed"
+  exit 0
 }
 
 proc must_exist {path what} {
   if {$path eq "" || ![file exists $path]} {
-    fail "$what is missing ($path)"
+    fail "cannot run: $what is missing ($path)"
     finish
   }
 }
@@ -80,7 +85,7 @@ foreach line [split [read $config] "\n"] {
 close $config
 foreach name {DIE_AREA CORE_AREA MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
-    fail "$name is not set in $config_path"
+    fail "cannot run: $name is not set in $config_path"
     finish
   }
 }
@@ -303,20 +308,37 @@ proc driver_of {net} {
   return {}
 }
 
-# First flop or port upstream of a net, through buffers
+# First flop or port upstream of a net, through buffers, delay cells,
+# inverters and lockup latches, with the number of latches passed. Any other
+# cell ends the walk as a fault. A latch is a lockup only as a DLLx1 under
+# the reserved name, and the name is reserved for that latch.
 proc source_of {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  set latches 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list unconnected "" $latches]
+    }
     lassign [driver_of $net] kind object
     if {$kind ne "pin"} {
-      return [list $kind $object]
+      return [list $kind $object $latches]
     }
     set inst [$object getInst]
-    if {![string match {BUF*} [[$inst getMaster] getName]]} {
-      return [list pin $object]
+    set cell [[$inst getMaster] getName]
+    set lockup [string match {scan_lockup_*} [lindex [split [$inst getName] /] end]]
+    if {$lockup != [string match {DLLx1_*} $cell]} {
+      return [list fault "unknown cell [$inst getName] ($cell) on the chain"]
+    } elseif {$lockup} {
+      incr latches
+      set net [[$inst findITerm D] getNet]
+    } elseif {[regexp {^(BUF|HB[1-4]xp67_|INV|CKINV)} $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match {SDF*} $cell]} {
+      return [list pin $object $latches]
+    } else {
+      return [list fault "unknown cell [$inst getName] ($cell) on the chain"]
     }
-    set net [[$inst findITerm A] getNet]
   }
-  return {}
+  return [list fault "no flop or port within $depth cells"]
 }
 
 set plain {}
@@ -342,27 +364,33 @@ foreach chain $::design::scan_chains {
   }
   set net [$port getNet]
   set length 0
+  set lockups 0
   set reached ""
+  set fault ""
   while {$length <= $scan_count} {
-    lassign [source_of $net] kind object
+    lassign [source_of $net] kind object latches
+    if {$kind eq "fault"} {
+      set fault $object
+      break
+    }
+    incr lockups $latches
     if {$kind eq "port"} {
       set reached [$object getName]
       break
     }
-    if {$kind ne "pin" || ![string match {SDF*} [[[$object getInst] getMaster] getName]] || [$object getMTerm] eq "NULL" ||
-        [[$object getMTerm] getName] ne "QN"} {
+    if {$kind ne "pin" || [$object getMTerm] eq "NULL" || [[$object getMTerm] getName] ne "QN"} {
       break
     }
     incr length
     set net [[[$object getInst] findITerm SI] getNet]
-    if {$net eq "NULL"} {
-      break
-    }
   }
   incr chained $length
-  if {$reached eq $input && $length > 0} {
+  if {$fault ne ""} {
+    fail "chain ending at $output stops after $length flops: $fault"
+  } elseif {$reached eq $input && $length > 0} {
     incr complete
-    pass "chain $input to $output: $length flops"
+    set through [expr {$lockups == 1 ? ", 1 lockup latch" : $lockups ? ", $lockups lockup latches" : ""}]
+    pass "chain $input to $output: $length flops$through"
   } else {
     fail "chain ending at $output does not reach $input after $length flops"
   }

@@ -15,7 +15,8 @@ CHECK_RUN      := $(CHECK_ROOT)/scripts/run_check.sh
 CHECKS := check-reset-x check-scan-lane check-scan-top check-scan-reset-synth check-scan-reset-final \
   check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast \
   check-targets
-CHECK_SELFTESTS := selftest-reset-x selftest-scan selftest-scan-reset selftest-flat selftest-targets
+CHECK_SELFTESTS := selftest-reset-x selftest-scan selftest-scan-reset selftest-flat selftest-targets \
+  selftest-floorplan-link selftest-export-link selftest-scan-lockup
 CHECK_ECO_CHECKS    := check-lef-eco check-lane-gds-eco
 CHECK_ECO_SELFTESTS := selftest-lef selftest-lane-gds
 
@@ -296,6 +297,45 @@ selftest-scan: $(CHECK_VIEWS)/srp_lane.chains $(CHECK_DIR)/cells/asap7_cells.v
 	$(CHECK_RUN) --expect-fail scan_shift_selftest 1800 $(CHECK_DIR)/selftest/scan_shift.log \
 	  python3 $(CHECK_ROOT)/scripts/scan_shift.py --netlist $(CHECK_DIR)/selftest/srp_lane.v \
 	  --chains $(CHECK_VIEWS)/srp_lane.chains --models $(CHECK_SCAN_MODELS) --work $(CHECK_DIR)/selftest/scan
+
+# Copies of the lane with cells on the last link of its first chain, one for
+# each case of the link script (good, gate, misnamed)
+CHECK_LINK_DIR := $(CHECK_DIR)/selftest/link
+
+$(CHECK_LINK_DIR)/%/srp_lane.odb: $(CHECK_LANE_ODB) $(CHECK_ROOT)/tests/cases/scan_link_cells.tcl
+	@mkdir -p $(@D)
+	LINK_ODB=$< LINK_OUT=$@ LINK_CASE=$* openroad -exit -no_splash -threads 1 \
+	  $(CHECK_ROOT)/tests/cases/scan_link_cells.tcl >$(@D)/link.log 2>&1 || { tail -5 $(@D)/link.log; exit 1; }
+
+$(CHECK_LINK_DIR)/%/srp_lane.chains: $(CHECK_LINK_DIR)/%/srp_lane.odb $(CHECK_ROOT)/scripts/export_level.tcl
+	cd $(CHECK_ROOT) && FLOW_HOME=$(FLOW_HOME) EXPORT_ODB=$< EXPORT_DIR=$(@D) \
+	  EXPORT_LIBS="$(CHECK_SLOW_LIBS) $(CHECK_SRAM_LIBS)" \
+	  openroad -exit -no_splash -threads 1 scripts/export_level.tcl \
+	  >$(@D)/export.log 2>&1 || { tail -5 $(@D)/export.log; rm -f $@; exit 1; }
+
+# A DLLx1 without the lockup name sits on the link
+selftest-floorplan-link: $(CHECK_LINK_DIR)/misnamed/srp_lane.odb
+	cd $(CHECK_ROOT) && $(CHECK_RUN) --expect-fail floorplan_link_selftest 600 \
+	  $(CHECK_DIR)/selftest/floorplan_link.log \
+	  env CHECK_ODB=$< CHECK_SYNTH_ODB=$(CHECK_LANE_BASE)/1_synth.odb \
+	  openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
+	grep -q '^FAIL  chain .*unknown cell link_latch_0' $(CHECK_DIR)/selftest/floorplan_link.log
+
+# An AND2x2 with its B input tied high passes the link, so only the chain
+# export can stop it
+selftest-export-link: $(CHECK_LINK_DIR)/gate/srp_lane.chains $(CHECK_DIR)/cells/asap7_cells.v
+	$(CHECK_RUN) --expect-fail export_link_selftest 1800 $(CHECK_DIR)/selftest/export_link.log \
+	  python3 $(CHECK_ROOT)/scripts/scan_shift.py --netlist $(CHECK_LINK_DIR)/gate/srp_lane.v \
+	  --chains $< --models $(CHECK_SCAN_MODELS) --work $(CHECK_DIR)/selftest/export_link
+	grep -q 'broken: unknown cell link_gate' $(CHECK_DIR)/selftest/export_link.log
+
+# The lockup latch of the good link shifts as a flop in the netlist
+selftest-scan-lockup: $(CHECK_LINK_DIR)/good/srp_lane.chains $(CHECK_DIR)/cells/asap7_cells.v
+	python3 $(CHECK_ROOT)/tests/cases/lockup_as_flop.py $(CHECK_LINK_DIR)/good/srp_lane.v \
+	  $(CHECK_DIR)/selftest/srp_lane_lockup_flop.v
+	$(CHECK_RUN) --expect-fail scan_lockup_selftest 1800 $(CHECK_DIR)/selftest/scan_lockup.log \
+	  python3 $(CHECK_ROOT)/scripts/scan_shift.py --netlist $(CHECK_DIR)/selftest/srp_lane_lockup_flop.v \
+	  --chains $< --models $(CHECK_SCAN_MODELS) --work $(CHECK_DIR)/selftest/scan_lockup
 
 # The test-mode input of the synthesized top is cut from every cell pin A
 CHECK_BAD_SYNTH := $(CHECK_DIR)/selftest/lashio_srp_no_bypass.v

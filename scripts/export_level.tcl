@@ -98,6 +98,7 @@ foreach bterm [$block getBTerms] {
     lappend outputs [$bterm getName]
   }
 }
+set broken 0
 foreach output [lsort -dictionary $outputs] {
   set bterm [$block findBTerm $output]
   set elements {}
@@ -122,7 +123,18 @@ foreach output [lsort -dictionary $outputs] {
     set master [$inst getMaster]
     set cell [$master getName]
     set pin [[$driver getMTerm] getName]
-    if {[$master getType] eq "BLOCK"} {
+
+    # A latch is a lockup only as a DLLx1 under the reserved name, and the
+    # name is reserved for that latch
+    set lockup [string match {scan_lockup_*} [lindex [split [$inst getName] /] end]]
+    if {$lockup != [string match {DLLx1_*} $cell]} {
+      set fault "unknown cell [$inst getName] ($cell) on the chain"
+      break
+    }
+    if {$lockup} {
+      lappend elements [list lockup [$inst getName]]
+      set next [$inst findITerm D]
+    } elseif {[$master getType] eq "BLOCK"} {
       regsub {^scan_out} $pin scan_in input_pin
       lappend elements [list block [$inst getName] $input_pin $pin]
       set next [$inst findITerm $input_pin]
@@ -134,7 +146,7 @@ foreach output [lsort -dictionary $outputs] {
       dict set scan_flops [$inst getName] 1
       lappend elements [list flop [$inst getName]]
       set next [$inst findITerm SI]
-    } elseif {[regexp {^BUF} $cell]} {
+    } elseif {[regexp {^(BUF|HB[1-4]xp67_)} $cell]} {
       set next [$inst findITerm A]
     } elseif {[regexp {^(INV|CKINV)} $cell]} {
       lappend elements [list inverter [$inst getName]]
@@ -143,7 +155,7 @@ foreach output [lsort -dictionary $outputs] {
       set fault "tied by [$inst getName]"
       break
     } else {
-      set fault "[$inst getName] ($cell/$pin) on the chain"
+      set fault "unknown cell [$inst getName] ($cell) on the chain"
       break
     }
     if {$next eq "NULL"} {
@@ -154,6 +166,8 @@ foreach output [lsort -dictionary $outputs] {
   }
   if {$fault ne ""} {
     puts $chains "broken $output $fault"
+    puts "Chain ending at $output is broken: $fault"
+    incr broken
     continue
   }
   puts $chains "chain $reached $output"
@@ -172,4 +186,5 @@ dict for {name on_chain} $scan_flops {
 }
 close $chains
 
-puts "Exported $level: netlist, parasitics ($source), [dict size $scan_flops] scan flops, $unchained off the chains"
+puts "Exported $level: netlist, parasitics ($source), [dict size $scan_flops] scan flops, $unchained off the chains,\
+  [expr {$broken == 1 ? "1 chain" : "$broken chains"}] broken"

@@ -46,7 +46,7 @@ class Chains:
                 self.scan_flops = int(words[1])
             elif kind == "chain":
                 current = (words[1], words[2], [])
-            elif kind in ("flop", "inverter", "block") and current:
+            elif kind in ("flop", "inverter", "lockup", "block") and current:
                 current[2].append(words)
             elif kind == "end" and current:
                 self.chains[current[1]] = current
@@ -236,11 +236,14 @@ def judge(expanded, sequences, outputs, samples, cycles):
         elif polarity != inverting:
             problems.append(f"{output}: polarity {polarity}, expected {inverting}")
 
-        # Each flop holds the bit that its database position predicts
+        # Each flop holds the bit that its database position predicts. A
+        # lockup latch passes its bit within the cycle, so it takes no place.
         position = 0
         parity = 0
         misplaced = []
         for kind, name in stages:
+            if kind == "lockup":
+                continue
             if kind == "inverter":
                 parity ^= 1
                 continue
@@ -366,8 +369,10 @@ def main():
         print(f"  {problem}")
     flops = sum(length or 0 for length in lengths.values())
     inner = flops - chains.scan_flops
+    lockups = sum(1 for _, stages in expanded.values() for kind, _ in stages if kind == "lockup")
+    through = f" through {lockups} lockup latch{'es' if lockups > 1 else ''}" if lockups else ""
     detail = (f"{len(lengths)} chains shifted {flops} flops"
-              f"{f' ({chains.scan_flops} here, {inner} in the blocks)' if blocks else ''},"
+              f"{f' ({chains.scan_flops} here, {inner} in the blocks)' if blocks else ''}{through},"
               f" lengths {summary}, {seconds:.0f} s")
     if problems:
         detail = f"{len(problems)} faults, first: {problems[0]}; {detail}"

@@ -61,11 +61,16 @@ proc master_is {inst pattern} {
   return [string match $pattern [[$inst getMaster] getName]]
 }
 
+# Hold repair can place HB delay cells where it placed buffers before
+proc is_buffer {inst} {
+  return [expr {[master_is $inst BUF*] || [master_is $inst {HB[1-4]xp67_*}]}]
+}
+
 # Net behind a chain of buffers
 proc buffer_root {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set inst [driver $net]
-    if {$inst eq "NULL" || ![master_is $inst BUF*]} {
+    if {$inst eq "NULL" || ![is_buffer $inst]} {
       return $net
     }
     set net [pin_net $inst A]
@@ -83,7 +88,7 @@ proc existing_inverse {net} {
   }
   foreach iterm [input_loads $net] {
     set inst [$iterm getInst]
-    if {[master_is $inst BUF*]} {
+    if {[is_buffer $inst]} {
       foreach buffered [input_loads [pin_net $inst Y]] {
         if {[master_is [$buffered getInst] INV*]} {
           return [pin_net [$buffered getInst] Y]
@@ -259,7 +264,7 @@ set next_hop_out [instance {out_data[0]$_SDFF_PP0_}]
 
 # Punt net: the next-hop output gate clears bit 0 with it, so it is low
 # exactly when a valid result is resolved
-set next_hop_gate [driver [pin_net $next_hop_out D]]
+set next_hop_gate [driver [buffer_root [pin_net $next_hop_out D]]]
 if {![master_is $next_hop_gate NOR2*]} {
   utl::error FLW 957 "The next-hop output bit 0 is not driven by a NOR2"
 }
@@ -357,7 +362,7 @@ set punt_1 [build AND2x2_ASAP7_75t_L $punt_gate eco_punt_1 \
   [list A $punt_net B $adjacency_unresolved_0]]
 for {set bit 0} {$bit < 16} {incr bit} {
   set register [instance "out_data\[$bit\]\$_SDFF_PP0_"]
-  set gate [driver [pin_net $register D]]
+  set gate [driver [buffer_root [pin_net $register D]]]
   set punt_pins {}
   foreach iterm [$gate getITerms] {
     if {[$iterm isInputSignal] && [buffer_root [$iterm getNet]] eq $punt_net} {
