@@ -53,7 +53,7 @@ def label(odb):
 
 
 def counts(records):
-    kinds = ["total", "standard", "hold_buffer", "hold_eco_buffer", "flop", "logic", "buffer",
+    kinds = ["total", "standard", "hold_buffer", "hold_eco_buffer", "lockup_latch", "flop", "logic", "buffer",
              "clock_buffer", "inverter", "fill", "tap"]
     first = {odb: group[0] for odb, group in records.items()}
     rows = [[kind] + [record["cells"].get(kind, 0) for record in first.values()] for kind in kinds]
@@ -182,8 +182,14 @@ def launches(records):
 
 
 def main(paths):
+    global MARGIN
+    if paths[:1] == ["--margin"]:
+        if len(paths) < 2:
+            raise SystemExit("usage: hold_buffers.py [--margin PS] RECORD...")
+        MARGIN = float(paths[1])
+        paths = paths[2:]
     if not paths:
-        raise SystemExit("usage: hold_buffers.py RECORD...")
+        raise SystemExit("usage: hold_buffers.py [--margin PS] RECORD...")
     for path in paths:
         if not Path(path).is_file():
             raise SystemExit(f"ERROR: no record {path}")

@@ -1,5 +1,5 @@
 # ============================================================================
-# hold_buffers.tcl  Hold buffers of a top database, by endpoint class
+# hold_buffers.tcl  Hold buffers of a database, by endpoint class
 # ============================================================================
 
 proc stop {message} {
@@ -76,10 +76,11 @@ proc record {args} {
 # ----------------------------------------------------------------------------
 # Cell counts
 # ----------------------------------------------------------------------------
-# Hold buffers are the resizer's hold* cells and the route ECO's delay
-# buffers. The threshold voltage is the last field of an ASAP7 cell name.
+# Hold buffers are the resizer's hold* cells, the route ECO's delay cells
+# and the scan lockup latches. The threshold voltage is the last field of an
+# ASAP7 cell name.
 proc is_buffer {master} {
-  return [regexp {^BUF} [$master getName]]
+  return [regexp {^(BUF|HB[1-4]xp67)} [$master getName]]
 }
 
 proc cell_kind {inst} {
@@ -99,6 +100,9 @@ proc cell_kind {inst} {
   }
   if {[regexp {_hold_eco_[0-9]+$} [$inst getName]]} {
     return hold_eco_buffer
+  }
+  if {[regexp {(^|/)scan_lockup_[0-9]+$} [$inst getName]]} {
+    return lockup_latch
   }
   if {[regexp {^ICG} $name]} {
     return clock_gate
