@@ -79,6 +79,21 @@ define write_netlists
 	  VIEW_SDC=$(ROOT)/constraints/$(2)/shift.sdc
 endef
 
+# route_eco ORFS RESULTS LOGS: hold and far clock pins on the routed level,
+# timed in a session for each mode and made in a last one
+define route_eco
+	rm -f $(2)/route_eco.spef $(2)/route_eco_hold_func.txt $(2)/route_eco_hold_shift.txt
+	$(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_route_eco_func ROUTE_ECO_STEP=times ROUTE_ECO_MODE=func
+	$(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_route_eco_shift ROUTE_ECO_STEP=times ROUTE_ECO_MODE=shift
+	test -f $(2)/route_eco_hold_func.txt
+	test -f $(2)/route_eco_hold_shift.txt
+	$(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_route_eco ROUTE_ECO_STEP=apply
+	grep -q FLW-0974 $(3)/6_1_route_eco.log
+endef
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' CORE_PERIOD=$(CORE_PERIOD) $(GRADE_RTL)
 ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -94,7 +109,7 @@ all: top-final
 # own
 PLACE_LIB := $(addprefix flow/lib/,blackbox_ports.tcl post_floorplan.tcl \
   post_global_place.tcl reserved_tracks.tcl scan.tcl spares.tcl supply_connect.tcl)
-CLOCK_LIB := $(addprefix flow/lib/,clock.tcl post_cts.tcl)
+CLOCK_LIB := $(addprefix flow/lib/,clock.tcl post_cts.tcl hold_cells.tcl)
 REPORT     = run RUN_SCRIPT=$(ROOT)/flow/lib/report_stage.tcl
 
 # ============================================================================
@@ -173,7 +188,7 @@ $(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.hash
 # Global route, with repair on its parasitics
 # ----------------------------------------------------------------------------
 $(LANE_STAMPS)/grt.hash: $(LANE_STAMPS)/cts.done FORCE
-	@$(HASH) $@ "$(DONT_USE_CELLS)" $(LANE_STAMPS)/cts.hash
+	@$(HASH) $@ "$(DONT_USE_CELLS)" $(LANE_STAMPS)/cts.hash flow/lib/hold_cells.tcl
 
 $(LANE_STAMPS)/grt.done: $(LANE_STAMPS)/grt.hash
 	$(LANE_ORFS) do-5_1_grt
@@ -194,10 +209,11 @@ $(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.hash
 # Filler cells and metal fill
 # ----------------------------------------------------------------------------
 $(LANE_STAMPS)/fill.hash: $(LANE_STAMPS)/route.done FORCE
-	@$(HASH) $@ "" $(LANE_STAMPS)/route.hash
+	@$(HASH) $@ "" $(LANE_STAMPS)/route.hash flow/lib/route_eco.tcl $(LANE_SDC)
 
 $(LANE_STAMPS)/fill.done: $(LANE_STAMPS)/fill.hash
 	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
+	$(call route_eco,$(LANE_ORFS),$(LANE_RESULTS),$(LANE_LOGS))
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -308,7 +324,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 # Global route, with repair on its parasitics
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.done FORCE
-	@$(HASH) $@ "$(DONT_USE_CELLS)" $(TOP_STAMPS)/cts.hash
+	@$(HASH) $@ "$(DONT_USE_CELLS)" $(TOP_STAMPS)/cts.hash flow/lib/hold_cells.tcl
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash
 	$(TOP_ORFS) do-5_1_grt
@@ -329,19 +345,11 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash
 # Filler cells and metal fill
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/fill.hash: $(TOP_STAMPS)/route.done FORCE
-	@$(HASH) $@ "" $(TOP_STAMPS)/route.hash flow/lashio_srp/route_eco.tcl $(TOP_SDC)
+	@$(HASH) $@ "" $(TOP_STAMPS)/route.hash flow/lib/route_eco.tcl $(TOP_SDC)
 
-# The routed top's last repairs, timed in a session of their own and made in
-# a second one (flow/lashio_srp/route_eco.tcl)
 $(TOP_STAMPS)/fill.done: $(TOP_STAMPS)/fill.hash
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
-	rm -f $(TOP_RESULTS)/route_eco_hold.txt
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/lashio_srp/route_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_1_route_eco_times ROUTE_ECO_STEP=times
-	test -f $(TOP_RESULTS)/route_eco_hold.txt
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/lashio_srp/route_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_1_route_eco ROUTE_ECO_STEP=apply
-	grep -q FLW-0974 $(TOP_LOGS)/6_1_route_eco.log
+	$(call route_eco,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_LOGS))
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -3,6 +3,19 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Hold margins
+# ----------------------------------------------------------------------------
+# Hold is repaired before routing with a margin over the guard for the loss
+# to extraction of 19 in 20 endpoints near the margin (7.4 and 6.6 ps at the
+# fast corner, run H01), and the route ECO repairs the endpoints that end
+# below the guard. Flat timing reads the request inputs about 17 ps worse
+# than the top alone (runs S10, T09), so their paths keep 20 ps.
+export HOLD_SLACK_MARGIN     = 10
+export ROUTE_ECO_HOLD_GUARD  = 3
+export ROUTE_ECO_PORTS       = req_*
+export ROUTE_ECO_PORT_MARGIN = 20
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
@@ -27,6 +40,9 @@ export LANE_VIEWS
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Hold repair after global route may use the delay cells
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/hold_cells.tcl
+
 # The tree is estimated as M5 wire, so it is routed from M4 up
 export MIN_CLK_ROUTING_LAYER = M4
 

@@ -89,9 +89,7 @@ export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/lib/supply_connect.tcl
 # Repair margins
 # ----------------------------------------------------------------------------
 # Extraction after routing took 8.5 ps of setup and pushed eight slews over
-# the limit (run T04), so repair before routing keeps that much in hand. Hold
-# lost 16 ps from global route to extraction at two scan inputs (run T05).
-export HOLD_SLACK_MARGIN  = 20
+# the limit (run T04), so repair before routing keeps that much in hand.
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN        = 20
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(PROJECT_ROOT)/flow/lib/clock.tcl
+source $::env(PROJECT_ROOT)/flow/lib/hold_cells.tcl
 
 ::clock::attach_macros
 

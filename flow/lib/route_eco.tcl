@@ -1,18 +1,20 @@
 # ============================================================================
-# route_eco.tcl  Far clock pins and port hold on the routed top
+# route_eco.tcl  Hold and far clock pins on the routed level
 # ============================================================================
 
-# Two repairs of run S10 on the routed database, after which only the
-# touched nets are routed again:
+# Repairs on the routed database, after which only the touched nets are
+# routed again:
+# * Hold, timed on the extracted level at both corners and in both modes.
+#   The repair before routing keeps a small margin, and the endpoints that
+#   extraction takes below the guard get delay cells at their pin. Paths
+#   from the ports that match ROUTE_ECO_PORTS keep the larger
+#   ROUTE_ECO_PORT_MARGIN, because flat timing takes the top's port budgets
+#   from the mean arrival over the lanes' registers as well and reads the
+#   request inputs about 17 ps worse (runs S10, T09).
 # * The tree builder clusters a few registers with a leaf buffer up to 82 um
 #   away, and the longest leaf wire broke the clock slew limit at the
-#   typical corner (64.2 ps against 60 ps). A clock pin farther than the
-#   limit below from its leaf driver gets a buffer halfway along the wire.
-# * Flat timing takes the port budgets from the mean arrival over the lanes'
-#   registers as well, which is 17 ps earlier at the fast corner, and three
-#   request inputs then missed hold by up to 6.2 ps. Input paths with less
-#   than the hold margin below, timed on the extracted top, get delay
-#   buffers at their register.
+#   typical corner (64.2 ps against 60 ps, run S10). A clock pin farther than
+#   the limit below from its leaf driver gets a buffer halfway along the wire.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -24,55 +26,138 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
 }
 
-# A new cell and its net never share a name, because the parasitics of such
-# a net were lost (run S01)
-set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set limit  [expr {60.0 * $dbu}]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set limit [expr {60.0 * $dbu}]
+
+set hold_guard  $::env(ROUTE_ECO_HOLD_GUARD)
+set port_margin $::env(ROUTE_ECO_PORT_MARGIN)
+set port_names  $::env(ROUTE_ECO_PORTS)
+set spef_file   $::env(RESULTS_DIR)/route_eco.spef
 
 # ----------------------------------------------------------------------------
-# Port hold on the extracted top
+# Hold on the extracted level, one mode a session
 # ----------------------------------------------------------------------------
 # Extraction drops the router's patches from the database of its session,
-# and the router then met 267,000 markers (run T05), so the first session
-# (ROUTE_ECO_STEP = times) only writes the input paths short of the margin,
-# and the second one makes the changes.
-set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set hold_margin 20.0
-set hold_step   12.0
-set hold_file   $::env(RESULTS_DIR)/route_eco_hold.txt
+# and the router then met 267,000 markers (run T05), so the timing sessions
+# (ROUTE_ECO_STEP = times) only write the endpoints short of their
+# threshold, and a last session makes the changes. The first timing session
+# extracts and the second reads its parasitics.
+proc threshold_of {path} {
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port]} {
+    foreach pattern $::port_names {
+      if {[string match $pattern [get_full_name $start]]} {
+        return $::port_margin
+      }
+    }
+  }
+  return $::hold_guard
+}
 
 if {$::env(ROUTE_ECO_STEP) eq "times"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/route_eco.spef
-  read_spef $::env(RESULTS_DIR)/route_eco.spef
+  set mode $::env(ROUTE_ECO_MODE)
+  if {[file exists $spef_file]} {
+    read_spef $spef_file
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef_file
+    read_spef $spef_file
+  }
   set ::clock_tree_built 1
-  read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/func.sdc
+  read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME)/$mode.sdc
   set_propagated_clock [all_clocks]
 
-  set channel [open $hold_file w]
-  foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs] \
-                  -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
-    puts $channel [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  # OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+  # so in shift mode the constant sits on the scan flops' SE pins instead
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name=~SDF*" *] -filter "lib_pin_name==SE"]
+  }
+
+  # A later search frees the paths of the one before, so the endpoints are
+  # taken first and their setup slack after
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max [expr {max($hold_guard, $port_margin)}]] {
+    set slack [get_property $path slack]
+    set threshold [threshold_of $path]
+    if {$slack < $threshold} {
+      lappend short [list [get_full_name [get_property $path endpoint]] $slack $threshold]
+    }
+  }
+
+  set channel [open $::env(RESULTS_DIR)/route_eco_hold_$mode.txt w]
+  foreach entry $short {
+    lassign $entry name slack threshold
+    set setup [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
+    set setup_slack [expr {$setup eq "" ? 1000.0 : [get_property $setup slack]}]
+    puts $channel [list $name $slack $threshold $setup_slack]
   }
   close $channel
+  utl::info FLW 975 "[llength $short] endpoints under their hold threshold in $mode mode"
   exit
 }
 
-set hold_pins {}
-set channel [open $hold_file]
-foreach line [split [string trim [read $channel]] "\n"] {
-  if {$line eq ""} {
-    continue
+# Endpoints short of their threshold in either mode, with the worst need
+set needs {}
+foreach mode {func shift} {
+  set channel [open $::env(RESULTS_DIR)/route_eco_hold_$mode.txt]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name slack threshold setup_slack
+    set need [expr {$threshold - $slack}]
+    if {![dict exists $needs $name] || $need > [lindex [dict get $needs $name] 0]} {
+      dict set needs $name [list $need $slack $setup_slack]
+    }
   }
-  lassign $line name slack
-  set pin [sta::sta_to_db_pin [get_pins $name]]
-  set count [expr {int(ceil(($hold_margin - $slack) / $hold_step))}]
-  lappend hold_pins [list $pin $count $slack]
+  close $channel
 }
-close $channel
+
+# Delay cells for each need: the shortest that covers it, or else the
+# longest that the setup slack allows, again until the need is met. The
+# delays are the fast corner's into a single pin, the setup costs the slow
+# corner's.
+set delay_cells {
+  HB4xp67_ASAP7_75t_R 36.0 75.0
+  HB3xp67_ASAP7_75t_R 28.0 58.0
+  HB2xp67_ASAP7_75t_R 20.0 42.0
+  HB1xp67_ASAP7_75t_R 13.0 28.0
+}
+set setup_guard 10.0
+proc cells_for {need setup_slack} {
+  set cells {}
+  set budget [expr {$setup_slack - $::setup_guard}]
+  while {$need > 0} {
+    set chosen ""
+    foreach {cell delay slow} $::delay_cells {
+      if {$slow > $budget} {
+        continue
+      }
+      if {$chosen eq "" || $delay >= $need} {
+        set chosen [list $cell $delay $slow]
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    lassign $chosen cell delay slow
+    lappend cells $cell
+    set budget [expr {$budget - $slow}]
+    set need [expr {$need - $delay}]
+  }
+  return $cells
+}
+
+set hold_pins {}
+dict for {name entry} $needs {
+  lassign $entry need slack setup_slack
+  set cells [cells_for $need $setup_slack]
+  lappend hold_pins [list [sta::sta_to_db_pin [get_pins $name]] $cells $slack $need $setup_slack]
+}
 
 # ----------------------------------------------------------------------------
 # Far clock pins
@@ -99,14 +184,14 @@ foreach inst [$block getInsts] {
 }
 if {![llength $far] && ![llength $hold_pins]} {
   utl::info FLW 970 "No clock pin is farther than [expr {$limit / $dbu}] um from its leaf driver,\
-    and no input path has less than $hold_margin ps of hold"
+    and no endpoint is short of its hold threshold"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   utl::info FLW 974 "Route ECO written with no change"
   exit
 }
 
 # ----------------------------------------------------------------------------
-# Buffers, placed with every other cell held
+# Cells, placed with every other cell held
 # ----------------------------------------------------------------------------
 remove_fillers
 set held {}
@@ -117,13 +202,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A new cell and its net never share a name, because the parasitics of such
+# a net were lost (run S01)
 global_route -start_incremental
 set touched {}
+set clock_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach entry $far {
   lassign $entry pin driver x y
   set source [$pin getNet]
   set name [string map [list . _ / _ "\[" _ "\]" _ "\\" "" "\$" _] [[$pin getInst] getName]]
-  set buffer [odb::dbInst_create $block $master "${name}_clock_eco"]
+  set buffer [odb::dbInst_create $block $clock_master "${name}_clock_eco"]
   set net [odb::dbNet_create $block "${name}_clock_eco_net"]
   $net setSigType CLOCK
   $pin disconnect
@@ -138,13 +226,17 @@ foreach entry $far {
     + abs([lindex [$pin getAvgXY] 2] - [lindex [$driver getAvgXY] 2])) / double($dbu)}] \
     [[$driver getInst] getName]]
 }
+
+set added 0
+set short 0
 foreach entry $hold_pins {
-  lassign $entry pin count slack
+  lassign $entry pin cells slack need setup_slack
   set name [string map [list . _ / _ "\[" _ "\]" _ "\\" "" "\$" _] [[$pin getInst] getName]]
   lassign [$pin getAvgXY] found x y
-  for {set index 0} {$index < $count} {incr index} {
+  set index 0
+  foreach cell $cells {
     set source [$pin getNet]
-    set buffer [odb::dbInst_create $block $hold_master "${name}_hold_eco_$index"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${name}_hold_eco_$index"]
     set net [odb::dbNet_create $block "${name}_hold_eco_net_$index"]
     $pin disconnect
     [$buffer findITerm A] connect $source
@@ -153,9 +245,24 @@ foreach entry $hold_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend touched $source $net
+    incr index
   }
-  utl::info FLW 973 [format "%s: hold %.1f ps, %d delay buffers" [$pin getName] $slack $count]
+  incr added $index
+  set covered 0.0
+  foreach cell $cells {
+    set covered [expr {$covered + [lindex $delay_cells [expr {[lsearch $delay_cells $cell] + 1}]]}]
+  }
+  if {$covered < $need} {
+    incr short
+    utl::warn FLW 976 [format "%s/%s: hold %.1f ps, %.1f ps short, setup %.1f ps leaves room for %s" \
+      [[$pin getInst] getName] [[$pin getMTerm] getName] $slack $need $setup_slack \
+      [expr {[llength $cells] ? [join $cells " "] : "no delay cell"}]]
+  } else {
+    utl::info FLW 973 [format "%s/%s: hold %.1f ps, %.1f ps short, %s" [[$pin getInst] getName] \
+      [[$pin getMTerm] getName] $slack $need [join $cells " "]]
+  }
 }
+utl::info FLW 977 "[llength $hold_pins] hold endpoints, $added delay cells, $short not fully met for want of setup slack"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -170,10 +277,10 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/clock_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/clock_eco_route_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/route_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
-  utl::error FLW 972 "The top has unrouted nets after the clock ECO"
+  utl::error FLW 972 "Unrouted nets after the route ECO"
 }
 
 # ----------------------------------------------------------------------------

@@ -128,13 +128,50 @@ proc ::scan::replace_flops {} {
 # ----------------------------------------------------------------------------
 # Chain stitching
 # ----------------------------------------------------------------------------
-# Serpentine order through horizontal bands, so that consecutive flops are
-# close and each chain covers a compact part of the block
-proc ::scan::serpentine {flops band_height} {
-  set keyed {}
+# Clock branch of a flop: the clock gate whose output reaches its clock pin,
+# or the ungated tree of its port
+proc ::scan::clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    lassign [::scan::driver $net] kind driver
+    if {$kind eq "port"} {
+      return "port [$driver getName]"
+    }
+    if {$kind eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match {ICG*} $master]} {
+      return "gate [$inst getName]"
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      utl::error FLW 908 "Clock of [[$iterm getInst] getName] comes from $master"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  utl::error FLW 909 "Clock branch of [[$iterm getInst] getName] not found"
+}
+
+# Serpentine through horizontal bands. The band height that gives the
+# shortest path through n flops spread over w by h is about sqrt(3wh/n).
+proc ::scan::serpentine {flops row_height} {
+  set xs {}
+  set ys {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set band [expr {int($y / $band_height)}]
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $row_height}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + $row_height}]
+  set rows [expr {max(1, round(sqrt(3.0 * $width * $height / [llength $flops]) / $row_height))}]
+  set band_height [expr {$rows * $row_height}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+
+  set keyed {}
+  foreach inst $flops x $xs y $ys {
+    set band [expr {int(($y - $bottom) / $band_height)}]
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $inst]
   }
@@ -143,6 +180,54 @@ proc ::scan::serpentine {flops band_height} {
     lappend ordered [lindex $entry 2]
   }
   return $ordered
+}
+
+# Flops of one clock in scan order. Consecutive flops of different clock
+# branches see the skew between the branches at the fast corner, and each
+# such link needs hold buffers, so the flops of a branch are kept together:
+# the branches in a serpentine of their centres, then each branch in a
+# serpentine of its own.
+proc ::scan::branch_order {flops row_height} {
+  set branches {}
+  foreach inst $flops {
+    dict lappend branches [::scan::clock_branch [$inst findITerm CLK]] $inst
+  }
+
+  set centres {}
+  dict for {branch members} $branches {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $branch]
+  }
+
+  set band_height [expr {20 * $row_height}]
+  set keyed {}
+  foreach centre $centres {
+    lassign $centre x y branch
+    set band [expr {int($y / $band_height)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $branch]
+  }
+
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered {*}[::scan::serpentine [dict get $branches [lindex $entry 2]] $row_height]
+  }
+  utl::info FLW 910 "Scan order: [llength $flops] flops in [dict size $branches] clock branches"
+  return $ordered
+}
+
+# Manhattan distance from a port to a flop
+proc ::scan::distance {port_name inst} {
+  set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
 }
 
 # Net read by a chain's first flop: the port's net, or the output of the
@@ -226,9 +311,9 @@ proc ::scan::stitch_chains {} {
   }
 
   # Chains
-  set band_height [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   dict for {clock chains} $chains_by_clock {
-    set ordered [::scan::serpentine [dict get $domains $clock] $band_height]
+    set ordered [::scan::branch_order [dict get $domains $clock] $row_height]
     set count [llength $chains]
     set total [llength $ordered]
     for {set index 0} {$index < $count} {incr index} {
@@ -236,8 +321,23 @@ proc ::scan::stitch_chains {} {
       set first [expr {$index * $total / $count}]
       set last [expr {($index + 1) * $total / $count - 1}]
 
+      # The run starts at the end nearer its scan input. A far first flop
+      # hangs a long wire on the input, and the hold repair on that wire costs
+      # the func mode's input budget its setup slack.
+      set flops [lrange $ordered $first $last]
+      if {[::scan::distance $input [lindex $flops end]] < [::scan::distance $input [lindex $flops 0]]} {
+        set flops [lreverse $flops]
+      }
+
       set previous [::scan::chain_input $input]
-      foreach inst [lrange $ordered $first $last] {
+      set crossings 0
+      set branch ""
+      foreach inst $flops {
+        set flop_branch [::scan::clock_branch [$inst findITerm CLK]]
+        if {$branch ne "" && $flop_branch ne $branch} {
+          incr crossings
+        }
+        set branch $flop_branch
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
@@ -246,7 +346,8 @@ proc ::scan::stitch_chains {} {
         }
       }
       ::scan::connect_output $output $previous
-      utl::info FLW 907 "Scan chain $input to $output on $clock: [expr {$last - $first + 1}] flops"
+      utl::info FLW 907 "Scan chain $input to $output on $clock: [expr {$last - $first + 1}] flops,\
+        $crossings clock branch crossings"
     }
   }
 }

@@ -3,6 +3,20 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Hold margins
+# ----------------------------------------------------------------------------
+# Hold is repaired before routing with a margin over the guard for the loss
+# to extraction of 19 in 20 endpoints near the margin (2.7 and 2.8 ps at the
+# fast corner, run H01), and the route ECO repairs the endpoints that end
+# below the guard. The guard covers flat timing, which reads hold inside a
+# partition 4 to 6 ps worse than the partition alone, and the late change's
+# reroute (0.5 ps, run E03).
+export HOLD_SLACK_MARGIN     = 10
+export ROUTE_ECO_HOLD_GUARD  = 7
+export ROUTE_ECO_PORTS       =
+export ROUTE_ECO_PORT_MARGIN = 7
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
@@ -22,6 +36,9 @@ export CLOCK_TRUNK_LAYERS = M6:M6
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# Hold repair after global route may use the delay cells
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/hold_cells.tcl
+
 # The tree is estimated as M5 wire, so it is routed from M4 up
 export MIN_CLK_ROUTING_LAYER = M4
 

@@ -84,9 +84,5 @@ export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/lib/supply_connect.tcl
 # ----------------------------------------------------------------------------
 export SETUP_SLACK_MARGIN = 0
 
-# Flat timing reads hold inside a partition 4 to 6 ps worse than the
-# partition alone, so the lane repairs hold with a margin
-export HOLD_SLACK_MARGIN = 15
-
 # Clock tree, routing and the final stage
 include $(BLOCK_DIR)/backend.mk
