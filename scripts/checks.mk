@@ -18,7 +18,7 @@ CHECKS := check-reset-x check-scan-lane check-scan-top check-scan-reset-synth ch
 CHECK_SELFTESTS := selftest-reset-x selftest-scan selftest-scan-reset selftest-flat selftest-targets \
   selftest-floorplan-link selftest-export-link selftest-scan-lockup
 CHECK_ECO_CHECKS    := check-lef-eco check-lane-gds-eco
-CHECK_ECO_SELFTESTS := selftest-lef selftest-lane-gds
+CHECK_ECO_SELFTESTS := selftest-lef selftest-lane-gds selftest-eco-walk
 
 .PHONY: own-checks own-checks-selftest check-views $(CHECKS) $(CHECK_SELFTESTS)
 .PHONY: own-checks-eco own-checks-eco-selftest $(CHECK_ECO_CHECKS) $(CHECK_ECO_SELFTESTS)
@@ -377,3 +377,31 @@ selftest-lane-gds:
 	$(CHECK_RUN) --expect-fail lane_gds_selftest 600 $(CHECK_ECO_DIR)/selftest/lane_gds.log \
 	  python3 $(CHECK_ROOT)/scripts/check_lane_gds.py $(CHECK_FROZEN_GDS) \
 	  $(CHECK_ECO_LANE_BASE)/6_final.gds srp_lane
+
+# Copies of the lane with a cell before the next-hop output bit 0, an AND2x2
+# with B tied high (bad) or a delay cell (good)
+CHECK_ECO_WALK_DIR := $(CHECK_ECO_DIR)/selftest/eco_walk
+
+$(CHECK_ECO_WALK_DIR)/%/srp_lane.odb: $(CHECK_LANE_ODB) $(CHECK_ROOT)/tests/cases/eco_unknown_cell.tcl
+	@mkdir -p $(@D)
+	ECO_CASE_ODB=$< ECO_CASE_OUT=$@ ECO_CASE=$* openroad -exit -no_splash -threads 1 \
+	  $(CHECK_ROOT)/tests/cases/eco_unknown_cell.tcl >$(@D)/case.log 2>&1 || { tail -5 $(@D)/case.log; exit 1; }
+
+# The late change's walk back from that bit must stop at the AND2x2. The
+# first FLW error in the run's log is the verdict, and a run with neither
+# such an error nor a result could not run. Only FLW 957 counts as the
+# expected stop.
+CHECK_ECO_WALK_FLOW := $(CHECK_ECO_WALK_DIR)/bad/flow
+CHECK_ECO_WALK_LOG  := $(CHECK_ECO_WALK_FLOW)/logs/asap7/srp_lane/base/eco.log
+
+selftest-eco-walk: $(CHECK_ECO_WALK_DIR)/bad/srp_lane.odb
+	@test -n "$(ECO_ORFS)" || { echo "selftest-eco-walk needs the root Makefile"; exit 1; }
+	rm -rf $(CHECK_ECO_WALK_FLOW)
+	$(CHECK_RUN) --expect-fail eco_walk_selftest 900 $(CHECK_ECO_WALK_DIR)/eco_walk.log \
+	  sh -c '$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" WORK_HOME=$(CHECK_ECO_WALK_FLOW) run \
+	  RUN_SCRIPT=$(CHECK_ROOT)/flow/srp_lane/eco.tcl RUN_LOG_NAME_STEM=eco ECO_START_ODB=$<; \
+	  error=$$(grep -m1 "ERROR FLW-" $(CHECK_ECO_WALK_LOG)); \
+	  if [ -n "$$error" ]; then echo "CHECK eco_walk FAIL $$error"; \
+	  elif [ -f $(CHECK_ECO_WALK_FLOW)/results/asap7/srp_lane/base/6_final.odb ]; then \
+	    echo "CHECK eco_walk PASS change applied"; fi'
+	grep -q '^CHECK eco_walk FAIL \[ERROR FLW-0957\]' $(CHECK_ECO_WALK_DIR)/eco_walk.log
