@@ -82,7 +82,15 @@ export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/lib/supply_connect.tcl
 # ----------------------------------------------------------------------------
 # Repair margins
 # ----------------------------------------------------------------------------
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to the level's sign-off slack of release 1.2 less 5 ps
+# (+32.7 ps at 1.25 GHz, +10.0 ps in the 1.4 GHz grade). The hold repair's
+# delay cells took up to 15 ps from a few input paths, and the setup pass
+# at global route wins it back (run H02).
+ifeq ($(CORE_PERIOD),714)
+export SETUP_SLACK_MARGIN = 5
+else
+export SETUP_SLACK_MARGIN = 28
+endif
 
 # Clock tree, routing and the final stage
 include $(BLOCK_DIR)/backend.mk
