@@ -82,7 +82,8 @@ endef
 # route_eco ORFS RESULTS LOGS: hold and far clock pins on the routed level,
 # timed in a session for each mode and made in a last one
 define route_eco
-	rm -f $(2)/route_eco.spef $(2)/route_eco_hold_func.txt $(2)/route_eco_hold_shift.txt
+	rm -f $(2)/route_eco.spef $(2)/route_eco_hold_func.txt $(2)/route_eco_hold_shift.txt \
+	  $(2)/route_eco_access.txt
 	$(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_1_route_eco_func ROUTE_ECO_STEP=times ROUTE_ECO_MODE=func
 	$(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
@@ -90,7 +91,11 @@ define route_eco
 	test -f $(2)/route_eco_hold_func.txt
 	test -f $(2)/route_eco_hold_shift.txt
 	$(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_1_route_eco ROUTE_ECO_STEP=apply
+	  RUN_LOG_NAME_STEM=6_1_route_eco ROUTE_ECO_STEP=apply || { \
+	  grep -o 'Pin [^ ]* does not have access point' $(3)/6_1_route_eco.log \
+	    | cut -d' ' -f2 > $(2)/route_eco_access.txt && \
+	  $(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_1_route_eco ROUTE_ECO_STEP=apply; }
 	grep -q FLW-0974 $(3)/6_1_route_eco.log
 endef
 

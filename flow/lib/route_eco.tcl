@@ -152,11 +152,14 @@ proc cells_for {need setup_slack} {
   return $cells
 }
 
+# An endpoint is a cell pin or an output port
 set hold_pins {}
 dict for {name entry} $needs {
   lassign $entry need slack setup_slack
   set cells [cells_for $need $setup_slack]
-  lappend hold_pins [list [sta::sta_to_db_pin [get_pins $name]] $cells $slack $need $setup_slack]
+  set port [$block findBTerm $name]
+  set pin [expr {$port ne "NULL" ? $port : [sta::sta_to_db_pin [get_pins $name]]}]
+  lappend hold_pins [list $pin $cells $slack $need $setup_slack]
 }
 
 # ----------------------------------------------------------------------------
@@ -206,6 +209,7 @@ foreach inst [$block getInsts] {
 # a net were lost (run S01)
 global_route -start_incremental
 set touched {}
+set new_cells {}
 set clock_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach entry $far {
   lassign $entry pin driver x y
@@ -221,18 +225,33 @@ foreach entry $far {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend touched $source $net
+  lappend new_cells $buffer
   utl::info FLW 971 [format "%s: clock pin %.1f um from %s, buffered halfway" \
     [[$pin getInst] getName] [expr {(abs([lindex [$pin getAvgXY] 1] - [lindex [$driver getAvgXY] 1]) \
     + abs([lindex [$pin getAvgXY] 2] - [lindex [$driver getAvgXY] 2])) / double($dbu)}] \
     [[$driver getInst] getName]]
 }
 
+# Delay cells go beside their endpoint: a cell pin, or the core edge next
+# to a port
+set core [$block getCoreArea]
+proc endpoint_place {pin} {
+  if {[$pin getObjectType] eq "dbBTerm"} {
+    set box [$pin getBBox]
+    set x [expr {max([$::core xMin], min([$box xMin], [$::core xMax] - 1000))}]
+    set y [expr {max([$::core yMin], min([$box yMin], [$::core yMax] - 1000))}]
+    return [list [$pin getName] $x $y]
+  }
+  lassign [$pin getAvgXY] found x y
+  return [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $x $y]
+}
+
 set added 0
 set short 0
 foreach entry $hold_pins {
   lassign $entry pin cells slack need setup_slack
-  set name [string map [list . _ / _ "\[" _ "\]" _ "\\" "" "\$" _] [[$pin getInst] getName]]
-  lassign [$pin getAvgXY] found x y
+  lassign [endpoint_place $pin] label x y
+  set name [string map [list . _ / _ "\[" _ "\]" _ "\\" "" "\$" _] $label]
   set index 0
   foreach cell $cells {
     set source [$pin getNet]
@@ -245,6 +264,7 @@ foreach entry $hold_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend touched $source $net
+    lappend new_cells $buffer
     incr index
   }
   incr added $index
@@ -254,15 +274,21 @@ foreach entry $hold_pins {
   }
   if {$covered < $need} {
     incr short
-    utl::warn FLW 976 [format "%s/%s: hold %.1f ps, %.1f ps short, setup %.1f ps leaves room for %s" \
-      [[$pin getInst] getName] [[$pin getMTerm] getName] $slack $need $setup_slack \
+    utl::warn FLW 976 [format "%s: hold %.1f ps, %.1f ps short, setup %.1f ps leaves room for %s" \
+      $label $slack $need $setup_slack \
       [expr {[llength $cells] ? [join $cells " "] : "no delay cell"}]]
   } else {
-    utl::info FLW 973 [format "%s/%s: hold %.1f ps, %.1f ps short, %s" [[$pin getInst] getName] \
-      [[$pin getMTerm] getName] $slack $need [join $cells " "]]
+    utl::info FLW 973 [format "%s: hold %.1f ps, %.1f ps short, %s" $label $slack $need [join $cells " "]]
   }
 }
 utl::info FLW 977 "[llength $hold_pins] hold endpoints, $added delay cells, $short not fully met for want of setup slack"
+
+# A delay cell that abutted a scan flop left its SE pin without an access
+# point (DRT-1231 in the 1.4 GHz lane), so each new cell keeps a site free
+# on either side
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
+}
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -272,10 +298,67 @@ global_connect
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Nets of the cells beside a new cell in its row, up to a fanout of 16, are
+# routed again as well, so that the router can reach their pins anew.
+proc neighbor_nets {cells reach types} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rows {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach * $dbu}] [expr {[$box xMax] + $reach * $dbu}]]
   }
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] ne "CORE" || ![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach span [dict get $rows [$box yMin]] {
+      lassign $span left right
+      if {[$box xMax] > $left && [$box xMin] < $right} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in $types && [llength [$net getITerms]] <= 16} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+set neighbors [neighbor_nets $new_cells 2.0 SIGNAL]
+utl::info FLW 978 "[llength $touched] touched nets and [llength $neighbors] nets beside the new cells routed again"
+destroy_wires [concat $touched $neighbors]
+
+# The router can still stop on a pin of a net that was not touched (DRT-1231,
+# the scan enable of a flop 14 um from the nearest new cell in the 1.4 GHz
+# lane). The flow then lists those pins and runs this step again, which
+# routes their nets anew as well.
+set access_file $::env(RESULTS_DIR)/route_eco_access.txt
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [$inst findITerm [string range $name [expr {$slash + 1}] end]] eq "NULL"} {
+      utl::error FLW 979 "Pin $name of the access list is not in the database"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    utl::info FLW 980 "$name: net [$net getName] routed again for pin access"
+    destroy_wires [list $net]
+  }
+  close $channel
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/route_eco_drc.rpt -verbose 1
