@@ -224,3 +224,69 @@ kept in the following table.
        and pin layers.
      - ``goals``; the own checks ``lef_1g4_lane`` and ``lef_1g4_top``
        (run K05)
+
+3. Review of the hold recovery
+==============================
+
+The hold recovery's plan (specification section 14) was read once against
+the scripts that it touches, at the mode changes and at the boundary
+between the lane and the top. Its findings are kept in the following
+table.
+
+.. list-table:: Findings on the hold recovery
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - H1
+     - A lockup latch or an HB delay cell on a scan link stops the chain
+       tracers, which passed only a scan flop's QN and BUF and INV cells.
+       The level export then writes the chain as broken, the top's scan
+       shift check finds no lane chain, and the floorplan check after
+       placement stops both flows. The late change's net walks passed BUF
+       cells only. The sign-off's structure check rejects a latch that no
+       configuration lists.
+     - high
+     - Every net walk passes HB1xp67 to HB4xp67 as buffers and a DLLx1
+       named ``scan_lockup_*`` as a stage that neither shifts nor
+       inverts, and stops on any other cell. The late change's lookups of
+       its patch points walk back through buffers. No lockup latch was
+       inserted (section 14), so no configuration lists one.
+     - self-tests ``floorplan_link``, ``export_link`` and
+       ``scan_lockup`` on a lane copy with an unknown cell, a misnamed
+       latch and a latch taken for a flop; the floorplan check, level
+       export and scan shift check of both levels on the new databases
+       (runs H02, H03); the late change and its equivalence on the new
+       lane
+   * - H2
+     - The top's route ECO repaired every listed input path below 20 ps at
+       the fast corner, at most 1,000 paths a group, and never listed the
+       slow corner. With the margin lowered before routing, a uniform
+       20 ps threshold would buffer about 1,400 endpoints, and a threshold
+       of zero would fail flat fast hold on the request inputs, which flat
+       timing reads about 17 ps worse (S10, T09).
+     - high
+     - The route ECO times the extracted level in both modes with both
+       corners loaded and no path cap. Paths from the request inputs keep
+       20 ps, every other endpoint is repaired below a 3 ps guard, and
+       its delay cells count in the target.
+     - the route ECO's log (endpoints and cells, runs H03), then ``slack``
+       at the top and flat timing at the fast corner
+   * - H3
+     - The lane lost 5.4 to 10.4 ps of hold from its 15 ps repair to
+       extraction (S07, K02) and 0.5 ps in the late change's reroute
+       (E03), which can add no cell. Keeping only flat timing's 4 to 6 ps
+       would leave the grade lane near -4 ps. The lane had no route ECO
+       stage.
+     - high
+     - The lane gets the same route ECO stage, before its views are
+       written and before the late change copies its database, with a
+       7 ps guard for flat timing and the reroute. The margin before
+       routing (10 ps) comes from the measured shift of every endpoint
+       (run H01).
+     - ``slack`` fast hold of ``srp_lane``, ``srp_lane_1g4`` and
+       ``srp_lane_eco``, and flat timing in the lanes

@@ -124,6 +124,11 @@ inside lane ``k``, four core chains on ``scan_in[19:16]`` and one chain on
 stage inverts the shifted data. ``scan_mode`` bypasses both reset
 synchronizers and must be low in functional operation.
 
+The views of this section are release 1.2's. The hold recovery on the head
+of main (specification section 14) keeps every chain's ports, clock
+domain and length (346 to 347 flops in a lane) and orders each chain by
+clock branch; its views are not released (runs H02, H03).
+
 6. Hand-off views
 =================
 

@@ -131,7 +131,8 @@ Clock gates are ICG cells behind a wrapper, with the test enable tied to
 register group. Scan replaces every flop but the synchronizers, and
 ``scan_mode`` bypasses the reset synchronizers. There are 21 chains, each
 within one clock domain: four in each lane, four core chains at the top
-and one register-port chain on ``reg_clk``.
+and one register-port chain on ``reg_clk``. Each chain keeps the flops of
+one clock branch together and starts near its scan input (section 14.1).
 
 5. Timing budgets
 =================
@@ -278,7 +279,8 @@ and each gate's branch is delayed instead by buffers beside the gate,
 until its registers meet the latest branch. On the routed top, a register
 clock pin more than 60 um from its leaf buffer gets a buffer halfway along
 the wire, because the tree builder clusters a few registers with a distant
-leaf. Trunks use a wider rule
+leaf. Hold is repaired with the HB delay cells and finished on the
+routed, extracted database of each level (section 14.2). Trunks use a wider rule
 (double width in the lane, triple width on the top's M6, where a vertical
 jog of a double-width wire breaks the width rule). Clock wires are
 estimated with M5 resistance.
@@ -421,3 +423,90 @@ drops 1.22%. The first sign-off runs of the grade (K02, K05 and the clean
 rebuild of R03) stopped the power and drop checks, because the grade's
 limits then gave the 256x64 and 256x128 additions of 0.0, which the
 command refuses.
+
+14. Hold recovery
+=================
+
+Release 1.2 carried about 5,000 hold buffers at each top and 1,300 in each
+lane, near a quarter of the top's placed cells and a fifth of the lane's.
+Most of them came from scan links between clock branches and from the
+uniform repair margin. The hold recovery takes out the buffers that serve
+no check, at both grades, and leaves the RTL, the function, the pipeline,
+the outlines, the pins and the limits as they are.
+
+14.1 Scan order
+---------------
+
+Each chain takes the flops of one clock branch together: the flops under
+one clock gate, or under the ungated register tree, in a serpentine of
+their own, and the branches in a serpentine of their centres. The band
+height of each serpentine is about the square root of 3wh/n for n flops
+over w by h. The chains of a domain keep equal lengths, and each run
+starts at its end nearer its scan input, because a long wire from the
+input took the func mode's input budget when it was given hold delay.
+The lane's four chains cross between its 17 branches 16 times, and the
+top's five chains between its 57 branches 55 times.
+
+A crossing that still misses hold gets delay cells from the hold repair,
+not a lockup latch. A delay cell costs one cell, as a latch would, and
+needs no latch in the netlist, so no configuration lists one. The net
+walks of the flow and of the own checks accept a DLLx1 named
+``scan_lockup_*`` as a stage that neither shifts nor inverts, should a
+later order need one.
+
+14.2 Delay cells and margins
+----------------------------
+
+The ``*xp*`` dont-use pattern also bars ASAP7's HB1xp67 to HB4xp67 delay
+cells. The hold passes after the tree and after global route may use them
+(the RVT ones); synthesis, setup repair and the clock tree keep the
+pattern. An HB4xp67 gives about 36 ps at the fast corner into a pin, two
+to three times a hold buffer's, and costs about three times that at the
+slow corner.
+
+Hold is repaired to 10 ps at both levels before routing. That margin is
+the route ECO's guard plus the loss from the tree to extraction of 19 in
+20 endpoints near the margin (run H01). The route ECO stage times the
+extracted level in both modes with both corners loaded, with no path cap,
+and puts delay cells at every endpoint below its threshold, as long as
+its setup slack keeps 10 ps. The thresholds are given in the following
+table.
+
+=========================  ===========  ==========================================
+Endpoints                  Threshold    Reason
+=========================  ===========  ==========================================
+lane, every endpoint       7 ps         flat timing reads 4 to 6 ps worse, and the
+                                        late change's reroute costs 0.5 ps
+top, request inputs        20 ps        flat timing reads them about 17 ps worse
+top, every other endpoint  3 ps         guard for the stage's own reroute
+=========================  ===========  ==========================================
+
+The lane repairs setup to 28 ps at 1.25 GHz and 5 ps in the grade, because
+delay cells on the lane's ``rst_n`` input took it to +21.4 ps and the
+setup pass at global route wins it back.
+
+14.3 Status
+-----------
+
+Every figure here names the run that made it, and none is yet from a
+release: release 1.3 has not been declared. The hold cells in each final
+database, counted by the project's hold buffer count (resizer cells, route
+ECO cells and lockup latches together), are given in the following table
+with release 1.2's count.
+
+===================  ===========  ==========  ===========  ==========
+Level                Release 1.2  Now         Target       Run
+===================  ===========  ==========  ===========  ==========
+lane, 1.25 GHz       1,324        314         529          H02
+lane, 1.4 GHz        1,257        284         502          H02
+top, 1.25 GHz        5,245        788         1,500        H03
+top, 1.4 GHz         5,496        957         1,500        H03
+===================  ===========  ==========  ===========  ==========
+
+Every count meets its target. Setup does not hold at every level: the
+1.25 GHz lane gains (+47.5 ps against +32.7), but the grade lane signs off
+at +3.3 ps (+10.0), the 1.25 GHz top at +5.5 ps (+17.4) on the request
+path, and the grade top misses by 1.4 ps on a request input through a
+delay cell, where its gate simulation also fails (runs H02, H03). Both
+lanes and the 1.25 GHz top give SIGNOFF PASS, and the 1.25 GHz top's IR
+drop falls to 1.5917%. Release 1.2 stays the signed-off release.

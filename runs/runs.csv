@@ -49,3 +49,8 @@ R04,srp_lane_1g4,8e35634,signoff,10.0,0.0,4.9,0,0,10994.9,clean checkout of 8e35
 K07,lashio_srp_1g4,8253e01,6_final,,,,,,,hold buffers counted in both final tops of R03 by scripts/hold_buffers.tcl: 5245 released (832 was the count after the repair's counter restarted; 4977 after the tree) and 5496 grade; fast corner 3793 scan inputs 1331 data 370 SRAM in the grade; about 70% for the 20 ps margin
 K08,all_1g4,8253e01,signoff,4.8,0.0,0.8,0,0,73085.0,grade sign-off with --record after the zero macro_mw entries left the limits: SIGNOFF PASS lane 28 passed and top 29 passed; power 33.74 and 176.74 mW; drop 0.3925% lane 1.217% top; own checks 11/12 then lef_1g4_top passed against R03's 1.25 GHz LEF
 R05,all,8253e01,release,4.8,0.0,0.7,0,0,73085.0,make signoff SIGNOFF_FLAGS=--release from a clean checkout with both grades (214 min): SIGNOFF PASS at all six configurations (29 30 30 31 and grade 29 30 passed); own checks 10/10 12/12 12/12; every report figure and final DEF equal to R03 (1.25 GHz) and K08 (grade); release 1.2
+H01,all,3a69ecc,signoff,,,,,,,hold slack shift of every endpoint from the tree (4_cts) and global route (5_1_grt) to the extracted database of R05's four final builds by scripts/hold_shift.tcl; fast corner 5th percentile of the loss near the margin 2.7 and 2.8 ps lane 7.4 and 6.6 ps top; margins set to 10 ps before routing
+H02,srp_lane,84fac43,signoff,47.5,0.0,8.5,0,0,11452.7,hold recovery in the lane: scan order by clock branch; HB cells for hold; 10 ps margin and route ECO guard 7 ps; setup margin 28 ps; 314 hold cells against 1324 (23.7%); SIGNOFF PASS 28 passed with --record; lane after the late change SIGNOFF PASS 29 passed
+H02,srp_lane_1g4,84fac43,signoff,3.3,0.0,8.8,0,0,11452.7,hold recovery in the grade lane: 284 hold cells against 1257 (22.6%); SIGNOFF PASS 28 passed with --record; setup 6.7 ps below release 1.2 (target 5 ps); a rerun with no setup margin gave -2.0 ps at the flow's final report
+H03,lashio_srp,84fac43,signoff,5.5,0.0,6.0,0,,74326.1,hold recovery at the top on the lanes of H02: 788 hold cells against 5245 (732 resizer and 56 route ECO); SIGNOFF PASS 29 passed with --record: setup +5.5 ps on the request path (release 1.2 +17.4); power 231.64 mW; drop 1.5917%
+H03,lashio_srp_1g4,84fac43,signoff,-1.4,-1.4,5.9,0,,74326.1,hold recovery at the grade top: 957 hold cells against 5496; SIGNOFF FAIL 27 passed: slack (setup -1.4 ps on a request input through an HB4 cell driving 4.4 fF) and gatesim (lane assertion from seed 2, cause not read)

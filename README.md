@@ -13,7 +13,9 @@ table, and is placed four times.
 A 1.4 GHz grade of the same block (0.714 ns) is built beside it, in the
 same outlines and pins, with the late change and two RTL patches of its
 own (specification section 13). Release 1.2 (commit 8253e01) holds both
-grades, each signed off at both levels (run R05).
+grades, each signed off at both levels (run R05). The head of main adds
+the hold recovery of specification section 14, which is not released:
+its grade top does not yet sign off (section "Hold recovery" below).
 
 ![lashio_srp after routing](doc/images/lashio_srp_routed.png)
 
@@ -134,6 +136,30 @@ is in `doc/images/lashio_srp_1g4_routed.png`.
 | Outline and pins | the 1.25 GHz LEF views | equal in outline, pins and pin layers at both levels; die 333.90 x 222.60 um | own checks, goals, K05 |
 | Reserved M7 tracks, channels, utilization | as the 1.25 GHz design | 1,739 of 1,739 blocked, 11.59 um widest channel, lane 52.0% | own checks, K05 |
 
+## Hold recovery
+
+The head of main orders each scan chain by clock branch, frees the HB
+delay cells for hold repair, repairs hold to 10 ps before routing and
+finishes it with a route ECO stage at both levels (specification section
+14, review rows H1 to H3). Its figures come from runs H01 to H03 at
+commit 84fac43, not from a clean `make signoff`; release 1.3 is not
+declared, and release 1.2 (8253e01) stays the release to hand over. The
+hold cells in each final database, counted by `scripts/hold_buffers.tcl`,
+and the sign-off of each build are given in the following table.
+
+| Level | Hold cells, release 1.2 | Hold cells now | Target | Setup, release 1.2 to now | Verdict | Run |
+|---|---|---|---|---|---|---|
+| `srp_lane` | 1,324 | 314 (23.7%) | 40% | +32.7 to +47.5 ps | SIGNOFF PASS, 28 passed; after the late change 29 passed | H02 |
+| `srp_lane_1g4` | 1,257 | 284 (22.6%) | 40% | +10.0 to +3.3 ps | SIGNOFF PASS, 28 passed | H02 |
+| `lashio_srp` | 5,245 | 788 | 1,500 | +17.4 to +5.5 ps | SIGNOFF PASS, 29 passed | H03 |
+| `lashio_srp_1g4` | 5,496 | 957 | 1,500 | +4.8 to -1.4 ps | SIGNOFF FAIL: slack, gatesim | H03 |
+
+Hold is at least +5.9 ps at every level, the 1.25 GHz top's IR drop falls
+from 1.5970% to 1.5917%, and its placed cells from 22,318 to 17,854 (H03).
+No lockup latch was needed: the crossings between branches take delay
+cells like any other endpoint. The targets that are not met are listed
+under Open.
+
 ## Status
 
 RTL is frozen from commit 97064ed (specification section 11). The frozen
@@ -202,14 +228,31 @@ Closed:
   own checks 10 of 10, 12 of 12 and 12 of 12, every report figure and
   final DEF equal to those of R03 and K08 (R05).
 
+- The hold recovery's net walks and measurements: every chain tracer,
+  the scan shift check and the late change's lookups pass HB cells and
+  named lockup latches and are shown failing on an unknown cell
+  (self-tests `floorplan_link`, `export_link`, `scan_lockup`,
+  `eco_walk`); the hold slack shift from repair to extraction measured on
+  every endpoint of release 1.2 (H01).
+
 Open:
-- The grade's hold buffers are a cost of area and power: its final top
-  holds 5,496 of them (3,793 on scan inputs, 1,331 on flop data pins,
-  370 on SRAM inputs at the fast corner), against 5,245 in the 1.25 GHz
-  top. About 70% of them in each top are there only for the 20 ps margin
-  of the hold repair, and the grade's extra 251 follow mostly from its
-  SLVT launching flops (K07). Earlier records gave the 1.25 GHz top 832,
-  which is the repair's count after its counter restarted.
+- Release 1.3, and with it the hold recovery at the grade top: that top
+  misses setup by 1.4 ps on a request input whose HB4 delay cell drives a
+  4.4 fF wire, and its gate simulation fails an assertion of the lane from
+  seed 2, whose cause was not read (H03).
+- Setup after the hold recovery falls by more than the 5 ps allowed at
+  three levels: the grade lane (+10.0 to +3.3 ps, on input paths inside
+  the 428.4 ps budget; a rerun with no setup margin gave -2.0 ps), the
+  1.25 GHz top (+17.4 to +5.5 ps, on the request path, whose port budget
+  reference is clocked 81 ps after its capture register) and the grade
+  top (H02, H03). Two attempts were made in the grade lane, one at each
+  top.
+- On the hold recovery's builds, flat timing, the own checks and the late
+  change's top were not run to the end, and the late change's lane was
+  signed off (29 passed) but its equivalence figures were not compared
+  with E03's.
+- Release 1.2's hold buffers (5,245 and 5,496 in its tops, K07) remain in
+  the released views until release 1.3.
 - The 1.25 GHz top's routed database and the late change's were compared
   with those of R02 by their sign-off figures only, since the databases
   of R02 were no longer on the machine. R05's equal R03's in full.
