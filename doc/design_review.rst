@@ -132,9 +132,17 @@ plan. A covering test marked *planned* has not run yet.
        words survive a core reset, so the held request is carried out
        again after it. After a port reset, no new request is passed to the
        core until the core is idle, and the acknowledge is raised only for
-       the request that was passed on.
+       the request that was passed on. The port reset reaches the port's
+       flops two ``reg_clk`` edges after the pin, so an access whose
+       ``reg_req`` falls before its acknowledge is ended at once, with no
+       acknowledge, as by the reset.
      - bench ``test=reset_core`` (a write meeting a core reset) and
-       ``test=reset_port`` (write A cut by a port reset, write B at once)
+       ``test=reset_port``: write A cut by a port reset with write B at
+       once, and ``short_port_resets``, which cuts a table write, an
+       ERR_INJECT write and a counter read at every edge of the access
+       with resets of one and two ``reg_clk`` edges and raises a CONFIG
+       read, a write of A's entry or a staged policy word 0 in the cycle
+       of the release or the next
    * - S2
      - The plan counts latency from edge 0 to the result register's edge
        (23 and 24). At the ports the receiver samples one edge later, so

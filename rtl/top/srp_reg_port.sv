@@ -37,6 +37,7 @@ module srp_reg_port (
   logic       acknowledge_sync;
   logic [1:0] flush_count;
   logic       pass;
+  logic       withdraw;
   logic       complete;
   logic       release_ack;
 
@@ -57,14 +58,19 @@ module srp_reg_port (
 
   // A request is passed on only while the core shows itself idle
   assign pass = (state == IDLE) & reg_req & ~acknowledge_sync;
-  assign complete = (state == BUSY) & acknowledge_sync;
+
+  // The port reset reaches these flops two reg_clk edges after the pin, so a
+  // request that falls while busy is taken as cut. It gets no acknowledge,
+  // which a request raised after a short reset would otherwise see.
+  assign withdraw = (state == BUSY) & ~reg_req;
+  assign complete = (state == BUSY) & reg_req & acknowledge_sync;
   assign release_ack = (state == DONE) & ~reg_req;
 
   // Handshake sequence
-  // A port reset can withdraw a request that the core still carries out. The
-  // request then stays low for three reg_clk cycles, many core cycles at the
-  // specified clocks, so the acknowledge level seen after that shows whether
-  // the core is still busy.
+  // A port reset or a withdrawn request can leave an access that the core
+  // still carries out. The request level then stays low for three reg_clk
+  // cycles, many core cycles at the specified clocks, so the acknowledge
+  // level seen after that shows whether the core is still busy.
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
       state         <= FLUSH;
@@ -87,7 +93,11 @@ module srp_reg_port (
           end
         end
         BUSY: begin
-          if (complete) begin
+          if (withdraw) begin
+            state         <= FLUSH;
+            flush_count   <= 2'd0;
+            request_level <= 1'b0;
+          end else if (complete) begin
             state         <= DONE;
             request_level <= 1'b0;
             reg_ack       <= 1'b1;
