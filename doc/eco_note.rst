@@ -10,8 +10,8 @@ index of its cache entry instead of the SRGB base plus the index, because
 it carries a label local to the neighbor rather than an offset into the
 neighbor's SRGB. The range punt (code 7) no longer applies to it. Codes 5
 and 6 and the neighbor's next hop still do, and prefix SIDs (type 0) keep
-base plus index. This amends sections 7.3 and 7.4 of the Lashio-SRP
-Interface Specification.
+base plus index. Sections 7.3 and 7.4 of the Lashio-SRP Interface
+Specification give the rule.
 
 The lane was signed off and is placed four times in the top, so the change
 is made in metal on spare cells of the signed-off lane database. Patches to

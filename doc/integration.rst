@@ -41,7 +41,7 @@ other. Both resets are active low and may be asserted and released
 asynchronously, because each is synchronized inside the block. A core
 reset alone keeps the tables, and a register-port reset alone leaves the
 core running. ``rst_n`` must stay low for at least two rising edges of
-``clk``.
+``clk``, and ``reg_rst_n`` for at least one rising edge of ``reg_clk``.
 
 The insertion delay and skew at each clock pin are listed in the
 following table (run T09, extracted parasitics, the flow's final report;

@@ -35,6 +35,12 @@ Signal          Period     Domain     Function
 ``reg_rst_n``   --         port       register port reset, active low
 ==============  =========  =========  ===============================================
 
+The ``reg_clk`` period can be 5.0 ns or longer, and ``reg_clk`` can stop
+while no register access is open. The port also needs its period to be
+more than twice the ``clk`` period, because after a port reset it reads
+the core's busy level two ``reg_clk`` edges after that level can rise
+(section 2.2). Every period of 5.0 ns or longer meets this.
+
 2.1 Core reset
 --------------
 
@@ -54,8 +60,10 @@ While the core is in reset:
 * The lanes receive no command.
 * Table contents and the staging registers of wide entries are kept.
 * Status counters and the error-injection register are cleared.
-* A register request waits without acknowledge and is carried out once the
-  reset ends (section 6.4).
+* A register access that is not yet acknowledged is acknowledged after
+  the reset ends. It takes effect before the reset, after it, or both, so
+  an ERR_INJECT write or a counter read can take effect before the reset
+  clears that register (section 6.4).
 
 ``rst_n`` must stay low for at least two rising edges of ``clk``. The lanes
 are reset one cycle after the rest of the core, so after a one-cycle pulse
@@ -69,14 +77,23 @@ The register port keeps running through a core reset.
 2.2 Register-port reset
 -----------------------
 
-``reg_rst_n`` passes through a two-stage synchronizer on ``reg_clk``. A
-register-port reset alone clears the handshake: ``reg_ack`` is low and
-``reg_rdata`` is zero, and ``reg_req`` is ignored while the port is in
-reset. The core keeps running. A table write already handed to the core
-completes in the core, but is not acknowledged. After the port reset ends,
-no new request is passed to the core until the core has finished the
-previous one, so a request is never acknowledged by the completion of an
-earlier one (section 6.4).
+``reg_rst_n`` passes through a two-stage synchronizer on ``reg_clk`` and
+must be low at one rising edge of ``reg_clk`` or more. A register-port
+reset alone clears the handshake: ``reg_ack`` is low and ``reg_rdata`` is
+zero, and ``reg_req`` is ignored while the port is in reset. The core keeps
+running. A table write already handed to the core completes in the core,
+but is not acknowledged. After the port reset ends, no new request is
+passed to the core until the core has finished the previous one, so a
+request is never acknowledged by the completion of an earlier one (section
+6.4). This holds for a reset of one edge and a request raised in the cycle
+of its release.
+
+The reset takes effect in the port two ``reg_clk`` edges after the pin is
+sampled low. An access whose ``reg_req`` falls before ``reg_ack`` rises is
+ended at once in the same way, with no acknowledge, so an initiator should
+lower ``reg_req`` with ``reg_rst_n``. A request still high when the port
+leaves reset is carried out, so an access that the reset cut can be made
+twice.
 
 2.3 Scan
 --------
@@ -145,8 +162,13 @@ Bits        Field      Meaning
   reset release as in section 2.1;
 * for one cycle for each table write that enters the pipeline (the write
   slot, section 6.3);
-* when the free dispatch-queue entries do not cover the requests and writes
-  already accepted but not yet in the queue.
+* after an edge up to which more than seven operations have been loaded
+  that have not left the dispatch queue.
+
+The operations are the accepted requests and the table writes at their
+slots. An operation leaves the dispatch queue at the edge at which its list
+read starts, which is the fifth edge after it was loaded when the queue is
+empty.
 
 With lists of up to four SIDs and no table writes, ``req_ready`` stays high
 and one request is accepted in every cycle. A list of five to eight SIDs
@@ -161,7 +183,9 @@ the first edge at which the receiver samples ``res_valid`` high for it.
 Without contention the latency is 23 cycles for a list of zero to four
 SIDs and 24 cycles for a list of five to eight SIDs. A request that fails
 in the policy stage (status 1 to 5) has the latency of a short list. A
-request waits longer only behind a long list in the dispatch queue.
+request waits longer only behind a long list in the dispatch queue. A list
+of five to eight SIDs holds the queue head for two cycles even when its
+read is uncorrectable.
 Results are returned in the order of acceptance.
 
 5. Results
@@ -234,7 +258,8 @@ four lanes. A register write or a read is acknowledged once it is done.
 ---------------
 
 The address map is listed in the following table. Reads of table regions,
-unmapped addresses and write-only registers return zero. Writes to
+unmapped addresses and write-only registers return zero, and bits above a
+register's fields read as 0. Writes to
 read-only or unmapped addresses have no effect and are acknowledged.
 
 =================  ======  ==========  =============================================================
@@ -247,7 +272,7 @@ Address            Access  Name        Contents
 0x3100 -- 0x31FF   W       SRGB        neighbor SRGB entries, address ``0x3100 + neighbor``
 0x4000             R/W     ERR_INJECT  error injection (section 6.6)
 0x4010 -- 0x4019   R/W     COUNTERS    error counters (section 6.7)
-0x4020             R       CONFIG      bits 2:0 give the number of cache ways, others 0
+0x4020             R       CONFIG      bits 2:0 give the number of cache ways
 =================  ======  ==========  =============================================================
 
 Within POLICY, address bit 10 is the way, bits 9:1 the bucket and bit 0 the
@@ -259,7 +284,9 @@ are ignored.
 6.3 Table writes
 ----------------
 
-Each table write is carried out as a pipeline operation. When the request
+A staged word (policy word 0, list words 0 to 2) takes no slot and no
+dispatch-queue entry. Every other table write is carried out as a pipeline
+operation. When the request
 reaches the core, the write takes one pipeline slot, for which
 ``req_ready`` is low for one cycle, and then travels with the requests in
 order. It writes the policy SRAM in the cycle in which a request in its slot
@@ -302,7 +329,7 @@ address or resource.
 * A core reset while a table write is in flight discards the write before
   or after it reaches its SRAM. Because the write was not yet acknowledged,
   the held request is carried out again once the reset ends, with the same
-  staged words.
+  staged words, unless the core had finished it before the reset.
 * A port reset during an access ends the handshake. An access already
   passed to the core still completes, and its acknowledge is dropped. A
   new request is passed to the core only after the core has finished.
@@ -433,7 +460,8 @@ an uncorrectable error, and the SRGB word after a well-formed ECMP group
 without an uncorrectable error. A lane uncorrectable counter counts a SID
 lookup whose lane status names that table, so a binding or reserved SID,
 whose type code takes priority, is not counted there. Its tables are
-still read, so its corrected flags are counted.
+still read, so its corrected flags are counted. A request's events are
+counted by the edge at which its result is returned.
 
 7. Resolution
 =============
@@ -456,7 +484,7 @@ matching entry gives the list index and length.
 The list is read and checked, and SIDs ``0`` to ``min(length, 4) - 1`` are sent
 to lanes 0 to 3 in one cycle. For a list longer than four, SIDs 4 to
 ``length - 1`` are sent to lanes 0 to 3 in the next cycle. The flow hash goes
-with every SID.
+with every SID. A list read with an uncorrectable half sends no SIDs.
 
 7.3 SID resolution in a lane
 ----------------------------
@@ -469,8 +497,13 @@ Every way of the set is read. A way hits when it is valid and its SID field
 equals the SID. The hit gives the ECMP group and the SID index. The member
 of the group is ``(flow_hash * count) >> 16``, taken in 32 bits, which gives
 ``0`` to ``count - 1``. That member's neighbor index selects the neighbor
-SRGB entry. The label is ``base + index``, formed in 21 bits. The next hop
-is the neighbor's.
+SRGB entry. The label of a prefix SID (type 0) is ``base + index``, formed
+in 21 bits. An adjacency SID (type 1) takes the index itself as its label.
+The next hop is the neighbor's for both.
+
+The adjacency rule is the late change of the Lashio-SRP Adjacency Label
+ECO Note, section 1. The lane as first signed off gave an adjacency SID
+``base + index``, as a prefix SID.
 
 7.4 Lane status codes
 ---------------------
@@ -490,11 +523,12 @@ Code    Name                      Condition
 3       BAD_GROUP                 member count 0 or greater than 6
 6       SRGB_UNCORRECTABLE        the neighbor word has an uncorrectable error
 5       NEIGHBOR_INVALID          the neighbor entry is not valid
-7       RANGE                     index at or beyond the SRGB size, or base + index above 0xFFFFF
+7       RANGE                     prefix SID only: index at or beyond the SRGB size, or base + index above 0xFFFFF
 0       OK                        label and next hop are valid
 ======  ========================  ============================================================
 
-Prefix (type 0) and adjacency (type 1) SIDs resolve alike.
+An adjacency SID is never given code 7. Codes 5 and 6 apply to it as to a
+prefix SID.
 
 8. Partition ports
 ==================

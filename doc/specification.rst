@@ -73,11 +73,10 @@ separate member register of the first plan.
 Edges 0 to 8 hold only while the dispatch queue is empty. In general the
 list read and the lane command follow the edge at which an entry leaves
 the queue head. A long list holds the head for a second cycle, and the
-8-entry queue absorbs the difference in rate. ``req_ready`` falls when the
-free entries do not cover the operations in stages 0 to 3 and the one
-that could be accepted next. A request that fails in the policy stage
-still passes every stage and returns its status at the short-list
-latency.
+8-entry queue absorbs the difference in rate. ``req_ready`` follows the
+queue rule of the Lashio-SRP Interface Specification, section 4.1. A
+request that fails in the policy stage still passes every stage and
+returns its status at the short-list latency.
 
 3. Tables and memories
 ======================
@@ -236,22 +235,23 @@ are reached by the M5 straps that run over each macro. The M5 pitch is
 half the M6 pitch because at 5.4 um the cells beside the SRAM clock
 buffers and in the SRAM pin channels dropped 0.8%, twice the lane's share.
 
-The top grid repeats the rails and the M5 and M6 straps in the band, adds
-single-track M7 straps on free tracks (one VDD and one VSS strap after a
-reserved track, every 12 tracks), M8 straps of 1.6 um on a 5 um pitch and
-four M9 straps of 2 um on a 4.2 um pitch under each bump column. The deck
-allows M9 at most 2 um wide, and the grid builder drops a strap closer
-than 2.2 um to its neighbour, so the four straps carry 8 um of copper
-under each 16 um pad. Two more 2 um straps stand in each 10.4 um gap
-between two columns, one for each column's net, drawn with their V8 cuts
-in the final stage, so each net has 12 um of M9 every 50 um. The M7 straps run to the core's top and bottom
-edges, so that the V7 cuts under the last M8 straps keep their end
-enclosure. The lanes draw their power through the M7 and M8 straps, which
-with M7 pairs every 84 tracks and M8 on a 10 um pitch dropped 4.3% at the
-lanes. Bump columns stand every 25 um and alternate between VDD and VSS,
-so each rail has a bump every 50 um in both directions. Each pad feeds
-each of its four straps at three heights, 5 um apart, which gives twelve
-feed points within the pad. The M7 straps reach the lanes' M6 pins.
+The top grid has the same M1 and M2 rails and, in the band, M5 and M6
+straps both on a 5.4 um pitch. It adds single-track M7 straps on free
+tracks (one VDD and one VSS strap after a reserved track, every 12
+tracks), M8 straps of 1.6 um on a 5 um pitch and four M9 straps of 2 um on
+a 4.2 um pitch under each bump column. The deck allows M9 at most 2 um
+wide, and the grid builder drops a strap closer than 2.2 um to its
+neighbour, so the four straps carry 8 um of copper under each 16 um pad.
+Two more 2 um straps stand in each 10.4 um gap between two columns, one
+for each column's net, drawn with their V8 cuts in the final stage, so
+each net has 12 um of M9 every 50 um. The M7 straps run to the core's top
+and bottom edges, so that the V7 cuts under the last M8 straps keep their
+end enclosure. The lanes draw their power through the M7 and M8 straps,
+which with M7 pairs every 84 tracks and M8 on a 10 um pitch dropped 4.3%
+at the lanes. Bump columns stand every 25 um and alternate between VDD and
+VSS, so each rail has a bump every 50 um in both directions. Each pad
+feeds each of its four straps at three heights, 5 um apart, which gives
+twelve feed points within the pad. The M7 straps reach the lanes' M6 pins.
 
 The static IR-drop limit of 2% per rail is split as 0.4% in the lane and
 1.6% at the top, because the drops of the two levels add. The sign-off
