@@ -11,11 +11,11 @@ lashio_srp,core_area_um2,73085
 lashio_srp,die_area_um2,74326.1
 lashio_srp,excepted_endpoints,1428
 lashio_srp,exceptions,20
-lashio_srp,hold_slack_ns,0.006029
+lashio_srp,hold_slack_ns,0.005616
 lashio_srp,max_delays_ns,10.8
 lashio_srp,period_ns,0.8
 lashio_srp,power_mw,231.64
-lashio_srp,setup_slack_ns,0.005506
+lashio_srp,setup_slack_ns,0.021936
 lashio_srp,synth_cells,14813
 lashio_srp,timed_endpoints,17760
 lashio_srp,wire_length_um,258736
@@ -31,11 +31,11 @@ lashio_srp-eco,core_area_um2,73085
 lashio_srp-eco,die_area_um2,74326.1
 lashio_srp-eco,excepted_endpoints,1428
 lashio_srp-eco,exceptions,20
-lashio_srp-eco,hold_slack_ns,0.006029
+lashio_srp-eco,hold_slack_ns,0.005616
 lashio_srp-eco,max_delays_ns,10.8
 lashio_srp-eco,period_ns,0.8
 lashio_srp-eco,power_mw,231.692
-lashio_srp-eco,setup_slack_ns,0.005506
+lashio_srp-eco,setup_slack_ns,0.021936
 lashio_srp-eco,synth_cells,14813
 lashio_srp-eco,timed_endpoints,17760
 lashio_srp-eco,wire_length_um,258736
