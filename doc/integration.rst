@@ -42,6 +42,9 @@ asynchronously, because each is synchronized inside the block. A core
 reset alone keeps the tables, and a register-port reset alone leaves the
 core running. ``rst_n`` must stay low for at least two rising edges of
 ``clk``, and ``reg_rst_n`` for at least one rising edge of ``reg_clk``.
+Release 1.2 needs ``reg_rst_n`` low for three rising edges of ``reg_clk``,
+because after a shorter reset its port can acknowledge the next request
+with the access that the reset cut. Commit 4f8c62e removes that fault.
 
 The insertion delay and skew at each clock pin are listed in the
 following table (run T09, extracted parasitics, the flow's final report;
@@ -127,7 +130,7 @@ synchronizers and must be low in functional operation.
 The views of this section are release 1.2's. The hold recovery on the head
 of main (specification section 14) keeps every chain's ports, clock
 domain and length (346 to 347 flops in a lane) and orders each chain by
-clock branch; its views are not released (runs H02, H03).
+clock branch. Its views are not released (run R07).
 
 6. Hand-off views
 =================

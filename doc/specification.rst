@@ -304,8 +304,12 @@ then reassembled and signed off again with the same limits.
 The RTL is frozen from commit 97064ed, the last change that a run called
 for (the lane's assertions wait for the first reset, run S06). After it, an
 RTL change needs a reason from a report, a review or a failing test, and
-the late change is made as a patch and a script on the lane database. The
-frozen outlines are listed in the following table.
+the late change is made as a patch and a script on the lane database.
+One such change was made at the top: the register port ends an access
+whose request falls before its acknowledge (commit 4f8c62e, review row
+S1, the ``reset_port`` bench run), so the top was laid out again from
+synthesis (run R07). The lane did not change. The frozen outlines are
+listed in the following table.
 
 ==============  ===================  ============  ============
 Level           Outline (die)        Die area      Core area
@@ -488,25 +492,26 @@ setup pass at global route wins it back.
 14.3 Status
 -----------
 
-Every figure here names the run that made it, and none is yet from a
-release: release 1.3 has not been declared. The hold cells in each final
-database, counted by the project's hold buffer count (resizer cells, route
-ECO cells and lockup latches together), are given in the following table
-with release 1.2's count.
+Every figure here comes from the clean sign-off run R07 at commit
+5a21bef, which also holds the register-port mend. Release 1.3 has not
+been declared. The hold cells in each final database, counted by the
+project's hold buffer count (resizer cells, route ECO cells and lockup
+latches together), are given in the following table with release 1.2's
+count.
 
-===================  ===========  ==========  ===========  ==========
-Level                Release 1.2  Now         Target       Run
-===================  ===========  ==========  ===========  ==========
-lane, 1.25 GHz       1,324        314         529          H02
-lane, 1.4 GHz        1,257        284         502          H02
-top, 1.25 GHz        5,245        788         1,500        H03
-top, 1.4 GHz         5,496        957         1,500        H03
-===================  ===========  ==========  ===========  ==========
+===================  ===========  ==========  ===========
+Level                Release 1.2  R07         Target
+===================  ===========  ==========  ===========
+lane, 1.25 GHz       1,324        314         529
+lane, 1.4 GHz        1,257        284         502
+top, 1.25 GHz        5,245        569         1,500
+top, 1.4 GHz         5,496        865         1,500
+===================  ===========  ==========  ===========
 
-Every count meets its target. Setup does not hold at every level: the
-1.25 GHz lane gains (+47.5 ps against +32.7), but the grade lane signs off
-at +3.3 ps (+10.0), the 1.25 GHz top at +5.5 ps (+17.4) on the request
-path, and the grade top misses by 1.4 ps on a request input through a
-delay cell, where its gate simulation also fails (runs H02, H03). Both
-lanes and the 1.25 GHz top give SIGNOFF PASS, and the 1.25 GHz top's IR
-drop falls to 1.5917%. Release 1.2 stays the signed-off release.
+Every count meets its target. Setup does not hold at every level. The
+1.25 GHz lane gains (+47.5 ps against +32.7) and so does the 1.25 GHz top
+(+21.9 ps against +17.4), but the grade lane signs off at +3.3 ps (+10.0)
+and the grade top misses by 97.1 ps on the lanes' scan inputs and the
+request inputs in functional mode. Both lanes, both 1.25 GHz tops and the
+changed lane give SIGNOFF PASS with the release bars. Release 1.2 stays
+the last signed-off release.
