@@ -54,3 +54,5 @@ H02,srp_lane,84fac43,signoff,47.5,0.0,8.5,0,0,11452.7,hold recovery in the lane:
 H02,srp_lane_1g4,84fac43,signoff,3.3,0.0,8.8,0,0,11452.7,hold recovery in the grade lane: 284 hold cells against 1257 (22.6%); SIGNOFF PASS 28 passed with --record; setup 6.7 ps below release 1.2 (target 5 ps); a rerun with no setup margin gave -2.0 ps at the flow's final report
 H03,lashio_srp,84fac43,signoff,5.5,0.0,6.0,0,,74326.1,hold recovery at the top on the lanes of H02: 788 hold cells against 5245 (732 resizer and 56 route ECO); SIGNOFF PASS 29 passed with --record: setup +5.5 ps on the request path (release 1.2 +17.4); power 231.64 mW; drop 1.5917%
 H03,lashio_srp_1g4,84fac43,signoff,-1.4,-1.4,5.9,0,,74326.1,hold recovery at the grade top: 957 hold cells against 5496; SIGNOFF FAIL 27 passed: slack (setup -1.4 ps on a request input through an HB4 cell driving 4.4 fF) and gatesim (lane assertion from seed 2, cause not read)
+R06,all,639c9bb,release,21.9,0.0,5.6,0,0,73085.0,make signoff SIGNOFF_FLAGS=--release from a clean checkout with the register-port mend: srp_lane 29 and srp_lane-eco 30 passed (figures equal to H02); both 1.25 GHz tops failed only record (setup +21.9 ps against the recorded +5.5 ps); own checks 10/10 12/12; grade lane 29 passed; grade top FAIL 28 passed (slack -97.1 ps on lane scan inputs in func mode and record); grade own checks fail flat timing; a first start with --release --record was refused by the command
+R07,all,5a21bef,release,21.9,0.0,5.6,0,0,73085.0,make signoff SIGNOFF_FLAGS=--release from a clean checkout after recording R06's top slack: SIGNOFF PASS at srp_lane (29) srp_lane-eco (30) lashio_srp (30) lashio_srp-eco (31) srp_lane_1g4 (29); lashio_srp_1g4 SIGNOFF FAIL 28 passed (slack -97.1 ps and record); own checks 10/10 12/12 9/12; 204 min; layouts and figures equal to R06; hold cells 314 284 569 865
