@@ -12,10 +12,10 @@ CHECK_DIR      ?= $(CHECK_BUILD)/checks
 CHECK_VIEWS    := $(CHECK_DIR)/views
 CHECK_RUN      := $(CHECK_ROOT)/scripts/run_check.sh
 
-CHECKS := check-reset-x check-scan-lane check-scan-top check-scan-reset-synth check-scan-reset-final \
-  check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast \
+CHECKS := check-reset-x check-scan-lane check-scan-top check-scan-inputs-lane check-scan-inputs-top \
+  check-scan-reset-synth check-scan-reset-final check-flat-func-slow check-flat-func-fast check-flat-shift-slow check-flat-shift-fast \
   check-targets
-CHECK_SELFTESTS := selftest-reset-x selftest-scan selftest-scan-reset selftest-flat selftest-targets \
+CHECK_SELFTESTS := selftest-reset-x selftest-scan selftest-scan-inputs selftest-scan-reset selftest-flat selftest-targets \
   selftest-floorplan-link selftest-export-link selftest-scan-lockup
 CHECK_ECO_CHECKS    := check-lef-eco check-lane-gds-eco
 CHECK_ECO_SELFTESTS := selftest-lef selftest-lane-gds selftest-eco-walk
@@ -146,6 +146,22 @@ check-scan-top: check-views $(CHECK_DIR)/cells/asap7_cells.v
 	  --chains $(CHECK_VIEWS)/lashio_srp.chains --block-netlist $(CHECK_VIEWS)/srp_lane.v \
 	  --block-chains $(CHECK_VIEWS)/srp_lane.chains --models $(CHECK_SCAN_MODELS) \
 	  --work $(CHECK_DIR)/scan/lashio_srp
+
+# ----------------------------------------------------------------------------
+# Scan inputs
+# ----------------------------------------------------------------------------
+# The top's functional mode drops the scan inputs' setup checks. Each scan
+# input must reach only scan data pins, lane scan pins included, whose
+# enables come from scan_en alone, which that mode holds low.
+check_scan_inputs = $(CHECK_RUN) $(1) 300 $(CHECK_DIR)/scan_inputs/$(2).log \
+  env CHECK_ODB=$(3) CHECK_NAME=$(1) openroad -exit -no_splash -threads 1 \
+  $(CHECK_ROOT)/scripts/check_scan_inputs.tcl
+
+check-scan-inputs-lane:
+	$(call check_scan_inputs,scan_inputs_srp_lane,srp_lane,$(CHECK_LANE_ODB))
+
+check-scan-inputs-top:
+	$(call check_scan_inputs,scan_inputs_lashio_srp,lashio_srp,$(CHECK_TOP_ODB))
 
 # ----------------------------------------------------------------------------
 # Test-mode reset bypass on the netlists
@@ -297,6 +313,19 @@ selftest-scan: $(CHECK_VIEWS)/srp_lane.chains $(CHECK_DIR)/cells/asap7_cells.v
 	$(CHECK_RUN) --expect-fail scan_shift_selftest 1800 $(CHECK_DIR)/selftest/scan_shift.log \
 	  python3 $(CHECK_ROOT)/scripts/scan_shift.py --netlist $(CHECK_DIR)/selftest/srp_lane.v \
 	  --chains $(CHECK_VIEWS)/srp_lane.chains --models $(CHECK_SCAN_MODELS) --work $(CHECK_DIR)/selftest/scan
+
+# The lane's first scan flop by name takes scan_in[0] on its D pin
+CHECK_BAD_SCAN_INPUT := $(CHECK_DIR)/selftest/scan_inputs/srp_lane.odb
+
+selftest-scan-inputs:
+	@mkdir -p $(dir $(CHECK_BAD_SCAN_INPUT))
+	CASE_ODB=$(CHECK_LANE_ODB) CASE_OUT=$(CHECK_BAD_SCAN_INPUT) openroad -exit -no_splash -threads 1 \
+	  $(CHECK_ROOT)/tests/cases/scan_input_to_data.tcl >$(dir $(CHECK_BAD_SCAN_INPUT))case.log 2>&1 \
+	  || { tail -5 $(dir $(CHECK_BAD_SCAN_INPUT))case.log; exit 1; }
+	$(CHECK_RUN) --expect-fail scan_inputs_selftest 300 $(CHECK_DIR)/selftest/scan_inputs.log \
+	  env CHECK_ODB=$(CHECK_BAD_SCAN_INPUT) CHECK_NAME=scan_inputs_srp_lane openroad -exit -no_splash \
+	  -threads 1 $(CHECK_ROOT)/scripts/check_scan_inputs.tcl
+	grep -q '^FAIL  scan_in\[0\]: reaches .*/D (SDF' $(CHECK_DIR)/selftest/scan_inputs.log
 
 # Copies of the lane with cells on the last link of its first chain, one for
 # each case of the link script (good, gate, misnamed)

@@ -31,7 +31,8 @@ sdc  = ["constraints/lashio_srp/shift.sdc"]
 # Ports the specification leaves to the implementation
 # ----------------------------------------------------------------------------
 # Scan ports shift at the scan clock, so their functional budget is the
-# shift mode's 40% of the period
+# shift mode's 40% of the period. The functional SDC drops the scan inputs'
+# setup checks, because scan_en is low in that mode.
 [[timing.port]]
 name       = ["scan_*"]
 modes      = ["func"]
@@ -118,6 +119,13 @@ scheme = "qualified"
 from   = ["u_reg_core.read_data"]
 to     = ["u_reg_port.reg_rdata"]
 reason = "held in the core while the acknowledge level is high; the port samples it once the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs, which no register selects while scan_en is held low; the functional SDC drops their setup checks, and the own check scan_inputs traces them to scan data pins alone"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -112,6 +112,11 @@ set_input_delay  {*}$register_arrival -min 0                    [get_ports {scan
 set_output_delay {*}$register_arrival -max $register_scan_delay [get_ports {scan_out[20]}]
 set_output_delay {*}$register_arrival -min 0                    [get_ports {scan_out[20]}]
 
+# scan_en is held low in this mode, so every scan flop takes its D input and
+# the scan inputs reach no state. Their setup checks are removed, hold stays,
+# and shift mode times them at the scan clock.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
