@@ -79,11 +79,18 @@ define write_netlists
 	  VIEW_SDC=$(ROOT)/constraints/$(2)/shift.sdc
 endef
 
-# route_eco ORFS RESULTS LOGS: hold and far clock pins on the routed level,
-# timed in a session for each mode and made in a last one
+# route_eco ORFS RESULTS LOGS: far clock pins on the routed level first,
+# then hold and setup, timed in a session for each mode and made in a last one
 define route_eco
 	rm -f $(2)/route_eco.spef $(2)/route_eco_hold_func.txt $(2)/route_eco_hold_shift.txt \
-	  $(2)/route_eco_access.txt
+	  $(2)/route_eco_access.txt $(2)/route_eco_trim.txt
+	$(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_1_route_eco_clock ROUTE_ECO_STEP=clock || { \
+	  grep -o 'Pin [^ ]* does not have access point' $(3)/6_1_route_eco_clock.log \
+	    | cut -d' ' -f2 > $(2)/route_eco_access.txt && \
+	  $(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
+	    RUN_LOG_NAME_STEM=6_1_route_eco_clock ROUTE_ECO_STEP=clock; }
+	grep -q 'FLW-097[04]' $(3)/6_1_route_eco_clock.log
 	$(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_1_route_eco_func ROUTE_ECO_STEP=times ROUTE_ECO_MODE=func
 	$(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
@@ -329,7 +336,8 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash
 # Global route, with repair on its parasitics
 # ----------------------------------------------------------------------------
 $(TOP_STAMPS)/grt.hash: $(TOP_STAMPS)/cts.done FORCE
-	@$(HASH) $@ "$(DONT_USE_CELLS)" $(TOP_STAMPS)/cts.hash flow/lib/hold_cells.tcl
+	@$(HASH) $@ "$(DONT_USE_CELLS)" $(TOP_STAMPS)/cts.hash flow/lib/hold_cells.tcl \
+	  flow/lashio_srp/pre_global_route.tcl
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash
 	$(TOP_ORFS) do-5_1_grt

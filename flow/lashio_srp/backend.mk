@@ -10,10 +10,16 @@
 # fast corner, run H01), and the route ECO repairs the endpoints that end
 # below the guard. Flat timing reads the request inputs about 17 ps worse
 # than the top alone (runs S10, T09), so their paths keep 20 ps.
-export HOLD_SLACK_MARGIN     = 10
-export ROUTE_ECO_HOLD_GUARD  = 3
-export ROUTE_ECO_PORTS       = req_*
-export ROUTE_ECO_PORT_MARGIN = 20
+export HOLD_SLACK_MARGIN      = 10
+export ROUTE_ECO_HOLD_GUARD   = 3
+export ROUTE_ECO_PORTS        = req_*
+export ROUTE_ECO_PORT_MARGIN  = 20
+
+# The hold repair before routing can leave more delay on a path than hold
+# needs once extracted. At the 1.4 GHz grade two HB4 cells on a request
+# input gave 46.6 ps of hold against 20 ps and cost 19.9 ps of setup. The
+# route ECO makes such cells smaller until setup has this slack again.
+export ROUTE_ECO_SETUP_TARGET = 5
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -41,7 +47,7 @@ export LANE_VIEWS
 # Routing
 # ----------------------------------------------------------------------------
 # Hold repair after global route may use the delay cells
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/lib/hold_cells.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_global_route.tcl
 
 # The tree is estimated as M5 wire, so it is routed from M4 up
 export MIN_CLK_ROUTING_LAYER = M4

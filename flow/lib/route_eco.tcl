@@ -11,6 +11,12 @@
 #   ROUTE_ECO_PORT_MARGIN, because flat timing takes the top's port budgets
 #   from the mean arrival over the lanes' registers as well and reads the
 #   request inputs about 17 ps worse (runs S10, T09).
+# * Setup, where hold repair before routing left more delay than hold needs
+#   once the level is extracted. On each endpoint below the setup target in
+#   functional mode, the delay cells of its worst path are made smaller, one
+#   at a time and the smallest first, where hold through the cell stays at
+#   its threshold or above in that mode. Only a level that sets
+#   ROUTE_ECO_SETUP_TARGET does this.
 # * The tree builder clusters a few registers with a leaf buffer up to 82 um
 #   away, and the longest leaf wire broke the clock slew limit at the
 #   typical corner (64.2 ps against 60 ps, run S10). A clock pin farther than
@@ -34,6 +40,8 @@ set hold_guard  $::env(ROUTE_ECO_HOLD_GUARD)
 set port_margin $::env(ROUTE_ECO_PORT_MARGIN)
 set port_names  $::env(ROUTE_ECO_PORTS)
 set spef_file   $::env(RESULTS_DIR)/route_eco.spef
+set trim_file   $::env(RESULTS_DIR)/route_eco_trim.txt
+set setup_target [env_var_or_empty ROUTE_ECO_SETUP_TARGET]
 
 # ----------------------------------------------------------------------------
 # Hold on the extracted level, one mode a session
@@ -53,6 +61,66 @@ proc threshold_of {path} {
     }
   }
   return $::hold_guard
+}
+
+# Delay cells from the largest to the smallest
+set delay_sizes {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+
+proc worst_hold_through {pin} {
+  set path [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
+  if {$path eq ""} {
+    return 1000.0
+  }
+  return [expr {[get_property $path slack] - [threshold_of $path]}]
+}
+
+proc setup_slack_at {endpoint} {
+  return [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
+}
+
+# A search's paths go stale once a cell changes, so the endpoints are taken
+# first and each path is searched again after every change
+proc trim_delay_cells {} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::setup_target] {
+    lappend endpoints [get_property $path endpoint]
+  }
+
+  set trims {}
+  foreach endpoint $endpoints {
+    set cells {}
+    set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$pin instance]
+      if {[lsearch $::delay_sizes [get_property $inst ref_name]] >= 0} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+
+    foreach name $cells {
+      if {[setup_slack_at $endpoint] >= $::setup_target} {
+        break
+      }
+      set original [get_property [get_cells $name] ref_name]
+      set start [expr {[lsearch $::delay_sizes $original] + 1}]
+      foreach smaller [lreverse [lrange $::delay_sizes $start end]] {
+        set before [setup_slack_at $endpoint]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$smaller] 0]
+        set output [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+        if {[setup_slack_at $endpoint] > $before && [worst_hold_through $output] >= 0} {
+          dict set trims $name $smaller
+          break
+        }
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$original] 0]
+      }
+    }
+  }
+  return $trims
 }
 
 if {$::env(ROUTE_ECO_STEP) eq "times"} {
@@ -76,6 +144,26 @@ if {$::env(ROUTE_ECO_STEP) eq "times"} {
     set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name=~SDF*" *] -filter "lib_pin_name==SE"]
   }
 
+  # Delay cells made smaller, decided in functional mode and taken over by
+  # the shift mode's session
+  if {$mode eq "func"} {
+    set trims [expr {$setup_target eq "" ? {} : [trim_delay_cells]}]
+    set channel [open $trim_file w]
+    foreach {name cell} $trims {
+      puts $channel [list $name $cell]
+    }
+    close $channel
+    utl::info FLW 981 "[expr {[llength $trims] / 2}] delay cells made smaller for setup"
+  } else {
+    set channel [open $trim_file]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      if {$line ne ""} {
+        replace_cell [get_cells [lindex $line 0]] [lindex [get_lib_cells */[lindex $line 1]] 0]
+      }
+    }
+    close $channel
+  }
+
   # A later search frees the paths of the one before, so the endpoints are
   # taken first and their setup slack after
   set short {}
@@ -84,15 +172,20 @@ if {$::env(ROUTE_ECO_STEP) eq "times"} {
     set slack [get_property $path slack]
     set threshold [threshold_of $path]
     if {$slack < $threshold} {
-      lappend short [list [get_full_name [get_property $path endpoint]] $slack $threshold]
+      set endpoint [get_property $path endpoint]
+      lappend short [list [get_full_name $endpoint] $slack $threshold $endpoint]
     }
   }
 
+  # The endpoint is searched by its object, since a name with a bus index
+  # reads as a pattern and matched no pin
   set channel [open $::env(RESULTS_DIR)/route_eco_hold_$mode.txt w]
   foreach entry $short {
-    lassign $entry name slack threshold
-    set setup [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
-    set setup_slack [expr {$setup eq "" ? 1000.0 : [get_property $setup slack]}]
+    lassign $entry name slack threshold endpoint
+    set setup_slack 1000.0
+    foreach setup [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 -endpoint_path_count 1] {
+      set setup_slack [expr {min($setup_slack, [get_property $setup slack])}]
+    }
     puts $channel [list $name $slack $threshold $setup_slack]
   }
   close $channel
@@ -100,9 +193,16 @@ if {$::env(ROUTE_ECO_STEP) eq "times"} {
   exit
 }
 
+# Far clock pins are buffered in a session of their own (ROUTE_ECO_STEP =
+# clock) ahead of the timing sessions, because a buffer adds latency to its
+# register. Buffered after them, four pins at the 1.4 GHz grade's top took
+# hold to -8.0 ps (run K09). The last session (apply) makes the hold and
+# setup changes.
+set clock_step [expr {$::env(ROUTE_ECO_STEP) eq "clock"}]
+
 # Endpoints short of their threshold in either mode, with the worst need
 set needs {}
-foreach mode {func shift} {
+foreach mode [expr {$clock_step ? {} : {func shift}}] {
   set channel [open $::env(RESULTS_DIR)/route_eco_hold_$mode.txt]
   foreach line [split [string trim [read $channel]] "\n"] {
     if {$line eq ""} {
@@ -152,13 +252,29 @@ proc cells_for {need setup_slack} {
   return $cells
 }
 
-# An endpoint is a cell pin or an output port
+# An endpoint is a cell pin or an output port. A pin is found from its
+# instance in the database, because a name with a bus index reads as a
+# pattern in get_pins, and the database escapes the brackets of a
+# register's name.
 set hold_pins {}
 dict for {name entry} $needs {
   lassign $entry need slack setup_slack
   set cells [cells_for $need $setup_slack]
-  set port [$block findBTerm $name]
-  set pin [expr {$port ne "NULL" ? $port : [sta::sta_to_db_pin [get_pins $name]]}]
+  set pin [$block findBTerm $name]
+  if {$pin eq "NULL"} {
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $inst_name]]
+    }
+    if {$inst ne "NULL"} {
+      set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    }
+  }
+  if {$pin eq "NULL"} {
+    utl::error FLW 984 "Hold endpoint $name is not in the database"
+  }
   lappend hold_pins [list $pin $cells $slack $need $setup_slack]
 }
 
@@ -185,7 +301,21 @@ foreach inst [$block getInsts] {
     lappend far [list $pin $driver [expr {($pin_x + $driver_x) / 2}] [expr {($pin_y + $driver_y) / 2}]]
   }
 }
-if {![llength $far] && ![llength $hold_pins]} {
+set trims {}
+if {!$clock_step && [file exists $trim_file]} {
+  set channel [open $trim_file]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line ne ""} {
+      lappend trims $line
+    }
+  }
+  close $channel
+}
+if {$clock_step && ![llength $far]} {
+  utl::info FLW 970 "No clock pin is farther than [expr {$limit / $dbu}] um from its leaf driver"
+  exit
+}
+if {![llength $far] && ![llength $hold_pins] && ![llength $trims]} {
   utl::info FLW 970 "No clock pin is farther than [expr {$limit / $dbu}] um from its leaf driver,\
     and no endpoint is short of its hold threshold"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -230,6 +360,24 @@ foreach entry $far {
     [[$pin getInst] getName] [expr {(abs([lindex [$pin getAvgXY] 1] - [lindex [$driver getAvgXY] 1]) \
     + abs([lindex [$pin getAvgXY] 2] - [lindex [$driver getAvgXY] 2])) / double($dbu)}] \
     [[$driver getInst] getName]]
+}
+
+# Smaller delay cells keep their place, and their nets are routed again
+foreach line $trims {
+  lassign $line name cell
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 982 "Delay cell $name of the trim list is not in the database"
+  }
+  set original [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+  lappend new_cells $inst
+  utl::info FLW 983 "$name: $original made $cell for setup"
 }
 
 # Delay cells go beside their endpoint: a cell pin, or the core edge next
