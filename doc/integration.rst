@@ -83,7 +83,10 @@ Ports                          Input delay  Output delay
 
 The drivers are taken as BUFx4 cells and the loads as 5 fF. Every port
 that switches has a buffer in the block. In shift mode every port has 40%
-of the 10 ns period.
+of the 10 ns period. In functional mode the scan ports keep 40% of the
+core period as input and output delay, but the scan inputs have no setup
+check there: ``scan_en`` is low, so they reach no state. Hold is still
+checked on them.
 
 The top takes 60% of each path across a lane's boundary, so the lane's
 inputs and outputs have 0.48 ns of the 0.8 ns period outside the lane in
@@ -189,7 +192,8 @@ input delay on the request port, 400 ps output delay on ``req_ready`` and
 the result port, 2.0 ns on the register port), now out of 714 ps. Across
 a lane's boundary the top takes 60% of the cycle, 428.4 ps, and the lane
 285.6 ps. The scan ports have 40% of the period in functional mode
-(285.6 ps) and 40% of 10 ns in shift mode.
+(285.6 ps, with no setup check on the scan inputs) and 40% of 10 ns in
+shift mode.
 
 On the sustained workload at the slow corner the grade's lane draws
 33.74 mW and the top with its four lanes 176.74 mW. Each SRAM counts at

@@ -150,6 +150,16 @@ period with ``set_max_delay -ignore_clock_latency``, and hold is not
 checked on them, since the synchronizers and the held registers make the
 crossing. No multicycle path is used.
 
+In functional mode ``scan_en`` is held low, so every scan flop takes its D
+input and the scan inputs reach no state. The top's functional SDC
+therefore removes the setup checks from the scan inputs and keeps their
+hold checks. Shift mode times the same paths against the 10 ns scan
+clock. The own check ``scan_inputs`` shows that each scan input reaches
+only scan data pins (SI of a scan flop or a lane's ``scan_in``) through
+buffers, delay cells and lockup latches, and that every such flop and
+lane takes its enable from ``scan_en`` through buffers alone. The lanes'
+own sign-off still times their scan inputs in functional mode.
+
 LVT is the first threshold (flops and clock buffers), and RVT and SLVT are
 allowed in logic. SLVT is held at most at 28% of the cells of each level.
 
@@ -336,10 +346,11 @@ configurations of release 1.0 gave SIGNOFF PASS with the figures of R02,
 and every own check passed. The grade's layouts equal those of K02 and
 K04, and each of its figures equals that of K05. The grade was not
 signed off in that release, because its power and drop checks stopped on
-the additions of 0.0 that the grade's limits then held (section 13.4). The grade lane's sign-off also found no
-RTL in that run, because it started before the grade's sources were
-copied. Commit 8e35634 orders the two, and its clean checkout built the
-grade's lane and passed the same checks (run R04). ``make handoff`` then
+the additions of 0.0 that the grade's limits then held (section 13.3).
+The grade lane's sign-off also found no RTL in that run, because it
+started before the grade's sources were copied. Commit 8e35634 orders the
+two, and its clean checkout built the grade's lane and passed the same
+checks (run R04). ``make handoff`` then
 wrote the views of both grades.
 
 Release 1.2 is commit 8253e01, and signs off the grade. From a clean
@@ -378,7 +389,8 @@ read the same constraint files. Uncertainty, the 5% OCV and the SRAMs'
 output delay (400 ps), the register port (2.0 ns) and scan shift (10 ns)
 stay as absolute figures. The lane's boundary paths give the top 60% of
 the cycle, 428.4 ps, which leaves the lane 285.6 ps. The scan ports' own
-functional budget is 40% of the period, 285.6 ps.
+functional budget is 40% of the period, 285.6 ps, and the scan inputs
+have no setup check in that mode (section 5).
 
 Every path with less than 86 ps of slack at 0.8 ns fails at 0.714 ns. The
 released databases timed at 0.714 ns (run K01) missed by up to 68.6 ps
@@ -402,6 +414,20 @@ acknowledge from the next state with no write taken, which gives the same
 acknowledge in every state. Both patched modules are proved equal to the
 unpatched ones, and the bench passes on them.
 
+The request clock gate is clocked about 150 ps ahead of the registers that
+it feeds, so its enable from ``req_valid`` has about 135 ps from the port.
+The repairs before routing left that net a buffer tree that ran 109 um
+east along the channel and 50 um back west to the gate (run K09). Before
+the setup repair on global routes, the flow therefore takes the repeaters
+off every failing path from an input port, except the port's own input
+buffer and the hold buffers. The design repair then runs again, because
+such a net can exceed the slew limit, and the setup repair buffers the
+nets again on their routes. The request data inputs need hold delay at the fast corner,
+and the delay cells that the repair puts there before routing can leave
+more hold than the extracted level needs. The route ECO makes such cells
+smaller where setup is below 5 ps, as long as hold through each cell keeps
+its threshold (section 14.2). Both steps run at both grades.
+
 13.3 Power
 ----------
 
@@ -415,18 +441,19 @@ The split of the drop stays 0.4% in the lane and 1.6% at the top.
 13.4 Status
 -----------
 
-Both levels of the grade close at 0.714 ns with extracted parasitics in
-both modes at every corner (setup +10.0 and +4.8 ps, hold +4.9 and +0.8
-ps in the lane and the top) and in flat timing, and every own check
-passes. The sign-off command gives SIGNOFF PASS at both levels (run K08),
-and again with the release bars in the clean rebuild of release 1.2 (run
-R05).
-On the workload at the slow corner the lane draws 33.74 mW and drops
-0.393% of the supply, and the top with its four lanes draws 176.74 mW and
-drops 1.22%. The first sign-off runs of the grade (K02, K05 and the clean
-rebuild of R03) stopped the power and drop checks, because the grade's
-limits then gave the 256x64 and 256x128 additions of 0.0, which the
-command refuses.
+Release 1.2 signed both levels of the grade off (runs K08 and R05). After
+the hold recovery and the register-port mend, the clean run R07 signs the
+grade lane off at +3.3 ps of setup, and the grade top misses setup by
+97.1 ps on the lanes' scan inputs and the request inputs. The top's
+changes of run K09 (sections 5, 13.2 and 14.2) gave the grade top +6.0 ps
+of setup and +4.8 ps of hold on a trial build that reused earlier
+stages. That build still misses the clock slew limit at the typical
+corner by 1.8 ps and flat timing at the top by 3.3 ps, and the changes
+have had no clean sign-off run.
+
+On the workload at the slow corner the lane draws 33.55 mW and drops
+0.392% of the supply, and the top with its four lanes draws 175.8 mW and
+drops 1.21% (run R07).
 
 14. Hold recovery
 =================
@@ -485,6 +512,13 @@ top, request inputs        20 ps        flat timing reads them about 17 ps worse
 top, every other endpoint  3 ps         guard for the stage's own reroute
 =========================  ===========  ==========================================
 
+At the top the same stage also makes delay cells smaller on each
+functional endpoint whose setup slack is below 5 ps, one cell at a time
+and the smallest size first, as long as hold through the cell keeps its
+threshold in functional mode. The stage buffers far clock pins in a
+session of its own before it times hold, so that hold is repaired on the
+buffered registers too.
+
 The lane repairs setup to 28 ps at 1.25 GHz and 5 ps in the grade, because
 delay cells on the lane's ``rst_n`` input took it to +21.4 ps and the
 setup pass at global route wins it back.
@@ -512,6 +546,6 @@ Every count meets its target. Setup does not hold at every level. The
 1.25 GHz lane gains (+47.5 ps against +32.7) and so does the 1.25 GHz top
 (+21.9 ps against +17.4), but the grade lane signs off at +3.3 ps (+10.0)
 and the grade top misses by 97.1 ps on the lanes' scan inputs and the
-request inputs in functional mode. Both lanes, both 1.25 GHz tops and the
-changed lane give SIGNOFF PASS with the release bars. Release 1.2 stays
-the last signed-off release.
+request inputs in functional mode (section 13.4). Both lanes, both 1.25
+GHz tops and the changed lane give SIGNOFF PASS with the release bars.
+Release 1.2 stays the last signed-off release.

@@ -56,3 +56,13 @@ H03,lashio_srp,84fac43,signoff,5.5,0.0,6.0,0,,74326.1,hold recovery at the top o
 H03,lashio_srp_1g4,84fac43,signoff,-1.4,-1.4,5.9,0,,74326.1,hold recovery at the grade top: 957 hold cells against 5496; SIGNOFF FAIL 27 passed: slack (setup -1.4 ps on a request input through an HB4 cell driving 4.4 fF) and gatesim (lane assertion from seed 2, cause not read)
 R06,all,639c9bb,release,21.9,0.0,5.6,0,0,73085.0,make signoff SIGNOFF_FLAGS=--release from a clean checkout with the register-port mend: srp_lane 29 and srp_lane-eco 30 passed (figures equal to H02); both 1.25 GHz tops failed only record (setup +21.9 ps against the recorded +5.5 ps); own checks 10/10 12/12; grade lane 29 passed; grade top FAIL 28 passed (slack -97.1 ps on lane scan inputs in func mode and record); grade own checks fail flat timing; a first start with --release --record was refused by the command
 R07,all,5a21bef,release,21.9,0.0,5.6,0,0,73085.0,make signoff SIGNOFF_FLAGS=--release from a clean checkout after recording R06's top slack: SIGNOFF PASS at srp_lane (29) srp_lane-eco (30) lashio_srp (30) lashio_srp-eco (31) srp_lane_1g4 (29); lashio_srp_1g4 SIGNOFF FAIL 28 passed (slack -97.1 ps and record); own checks 10/10 12/12 9/12; 204 min; layouts and figures equal to R06; hold cells 314 284 569 865
+K09,lashio_srp_1g4,a36684f,6_final,-95.8,-361.2,5.5,,,,make grade on an empty cache (NUM_CORES 8): grade top's flow final report equal to R07 (scan_in[10] to u_lane2/scan_in[2]; req_data[24] -70.6 ps through an HB4 of 165.8 ps)
+K09A,lashio_srp_1g4,trial,5_1_grt,-50.1,,,,,,K09 placement and a new tree with no setup check on scan inputs in func mode: -16.7 ps after the tree; every miss at global route from req_valid (request gate enable -50.1 ps)
+K09B,lashio_srp_1g4,trial,6_final,-19.9,-80.3,4.8,,,,A's tree with repeaters taken off failing input paths before the global-route setup repair (5 removed; -30.6 ps at grt); final miss on req_data[59] through two HB4 cells with 46.6 ps of hold against 20 ps
+K09C,lashio_srp_1g4,trial,4_cts,-34.2,,,,,,request clock gate placed beside req_valid's input buffer after global placement: gate clocked at 293.4 ps against 351.9 ps; stopped and not kept
+K09D,lashio_srp_1g4,trial,signoff,6.0,0.0,4.8,,0,,B's routed database with the route ECO making 13 delay cells smaller: sign-off without release bars 27 passed; failed crossings (scan inputs asynchronous; passes with the static entry) clocks (TT slew 61.8 ps at 3 pins) and record; flat func slow -3.3 ps top +26.6 ps lanes
+K09E,lashio_srp_1g4,trial,6_final,6.0,0.0,-8.0,,,,D with far clock pins buffered from 50 um in the ECO's last session: four registers missed hold; not kept
+K09F,lashio_srp_1g4,trial,signoff,6.0,0.0,4.4,,,,far clock pins from 50 um in a session before the hold timing: sign-off failed clocks on port skew (47.2 ps against 35.7 ps at the result registers); flat func slow -21.0 ps; reach set back to 60 um
+K10,lashio_srp,trial,signoff,26.8,0.0,4.9,,,,1.25 GHz top rebuilt with K09's changes: own checks 12 of 12 (flat setup +25.4 ps hold +4.9 ps); sign-off stopped after 20 checks: slack crossings clocks lvs passed and electrical failed (slew 0.3207 ns against 0.32 on lane_out_data[159] loads)
+K09G,lashio_srp_1g4,trial,signoff,-1.4,-1.4,5.2,,0,,head's flow from global route on (A's tree): -4.0 ps at grt; route ECO trimmed 12 delay cells and added 57; sign-off without release bars 28 passed; failed slack (-1.389 ps on u_list.second_group to a lane command register) and record
+K10B,lashio_srp,trial,signoff,26.8,0.0,4.9,,,,1.25 GHz top again with the design repair after unbuffering: same final figures; sign-off again failed electrical (0.3207 ns at the same two pins); slack clocks crossings passed; levels and record not judged (no lane report)

@@ -13,12 +13,16 @@ table, and is placed four times.
 A 1.4 GHz grade of the same block (0.714 ns) is built beside it, in the
 same outlines and pins, with the late change and two RTL patches of its
 own (specification section 13). The head of main holds the hold recovery
-of specification section 14 and the register-port mend of interface
-section 2.2. Its clean sign-off run (R07, commit 5a21bef) gives SIGNOFF
-PASS with the release bars at five of the six configurations. The grade
-top misses setup, so release 1.3 is not declared. Release 1.2 (commit
-8253e01, run R05) is the last declared release, and it still has the
-register-port fault that the mend removes (section "Status" below).
+of specification section 14, the register-port mend of interface section
+2.2, and the top's changes for the grade top's setup (run K09): no setup
+check on the scan inputs in functional mode, repeaters taken off failing
+input paths before the repair on global routes, and smaller delay cells
+from the route ECO. The last clean sign-off run (R07, commit 5a21bef)
+came before those changes and gives SIGNOFF PASS with the release bars
+at five of the six configurations. The head has had no clean sign-off
+run, so release 1.3 is not declared. Release 1.2 (commit 8253e01, run
+R05) is the last declared release, and it still has the register-port
+fault that the mend removes (section "Status" below).
 
 ![lashio_srp after routing](doc/images/lashio_srp_routed.png)
 
@@ -48,6 +52,12 @@ The own checks pass 10 of 10 on the 1.25 GHz design and 12 of 12 after
 the late change, flat timing included. The grade's own checks pass 9 of
 12: flat timing fails in functional mode at both corners and in shift mode
 at the fast corner (section "The 1.4 GHz grade").
+
+The top's changes of K09 came after R07. On trial builds with those
+changes (section "Status", Open) the grade top's worst setup slack went
+from -97.1 ps to between +6.0 ps (trial D) and -1.4 ps (trial G), and the
+1.25 GHz top's to +26.8 ps (run K10). The trials reused earlier stages,
+so they are not a sign-off of the head.
 
 The first clean run of the mend (R06, commit 639c9bb) gave the same
 layouts. Its two 1.25 GHz tops failed only the record check, because
@@ -106,8 +116,9 @@ request port's path (run K03) and are proved equal to the unpatched
 modules. Release 1.2 signed both levels off (R05). In R07 the grade lane
 gives SIGNOFF PASS with the release bars. The grade top, laid out again
 with the register-port mend and the hold recovery, misses setup in
-functional mode at 15 endpoints, worst on the scan inputs of the lanes
-(section "Status", Open).
+functional mode at 15 endpoints, worst on the scan inputs of the lanes.
+The head's top changes remove those misses on a trial build (run K09)
+but leave the clock slew and flat timing short (section "Status", Open).
 The routed grade top of R07 is in `doc/images/lashio_srp_1g4_routed.png`.
 
 The grade's targets against its results are listed in the following
@@ -117,10 +128,10 @@ estimates, as for the 1.25 GHz design.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, lane sign-off | 0.714 ns, no negative slack, both modes, every corner | setup +3.3 ps, hold +8.8 ps (36 of 36 items) | R07 |
-| Core clock, top sign-off | 0.714 ns, no negative slack, both modes, every corner | **missed**: setup -97.1 ps (`scan_in[10]` to `u_lane2/scan_in[2]`, 15 endpoints, -379.6 ps in all), hold +5.5 ps (35 of 36 items) | R07 |
-| Flat timing across both levels | no negative slack, both modes, slow and fast | **missed**: func setup -34.0 ps top, -72.4 ps in the lanes; func and shift hold -2.2 ps top, +8.8 ps in the lanes; shift setup passes | own checks, R07 |
+| Core clock, top sign-off | 0.714 ns, no negative slack, both modes, every corner | **missed** in R07: setup -97.1 ps (`scan_in[10]` to `u_lane2/scan_in[2]`, 15 endpoints, -379.6 ps in all), hold +5.5 ps (35 of 36 items). Trial builds with the head's top changes: setup +6.0 ps, hold +4.8 ps (D, 36 of 36 items); **-1.4 ps** on one endpoint (G, 35 of 36) | R07, K09 trials D and G |
+| Flat timing across both levels | no negative slack, both modes, slow and fast | **missed** in R07: func setup -34.0 ps top, -72.4 ps in the lanes; func and shift hold -2.2 ps top, +8.8 ps in the lanes. Trial build: func setup **-3.3 ps** top (2 result outputs), +26.6 ps in the lanes; hold +4.6 ps top, +8.8 ps lanes; shift passes | own checks, R07, K09 trial D |
 | Lane boundary budget | top 60% of the cycle | 428.4 ps input and output delay | K05 |
-| Clock trees | -- | lane 233.4 ps insertion, 39.3 ps skew; top 456.0 ps, 80.6 ps skew, 16.2 ps port skew, 58.1 ps slew | R07 |
+| Clock trees | -- | lane 233.4 ps insertion, 39.3 ps skew; top 456.0 ps, 80.6 ps skew, 16.2 ps port skew, 58.1 ps slew (R07). Trial builds: top slew **61.8 ps** (D, over the 60 ps limit at 3 of 3,602 pins), within the limit in G | R07, K09 trials D and G |
 | Static IR drop | 0.4% lane, 1.6% top | lane 0.392% VDD, 0.295% VSS; top 1.164% VDD, 1.210% VSS | R07 |
 | Power on the workload | -- | lane 33.55 mW, top 175.8 mW with four lanes | R07 |
 | Hold cells | lane 40% of release 1.2, top 1,500 | lane 284 (1,257 in release 1.2), top 865 (5,496) | `scripts/hold_buffers.tcl` on R07 |
@@ -182,9 +193,10 @@ Closed:
   those pins from a process of its top module (G01).
 - The project's own checks on both designs (`make own-checks`, `make
   own-checks-eco`): four-state reset, scan shift through every chain, the
-  test-mode reset bypass on the netlists, flat timing with extracted
-  parasitics at both levels in both modes at the slow and fast corners,
-  the design targets, and after the change the lane's LEF against the
+  scan inputs' reach (`scan_inputs`, added after R07), the test-mode
+  reset bypass on the netlists, flat timing with extracted parasitics at
+  both levels in both modes at the slow and fast corners, the design
+  targets, and after the change the lane's LEF against the
   frozen one and the lane's layout in the top's GDS. Each is shown failing
   on a bad input by `make own-checks-selftest` and `make
   own-checks-eco-selftest`.
@@ -199,20 +211,67 @@ Closed:
   `make handoff` for each.
 
 Open:
-- Release 1.3. The grade top of R07 misses setup by 97.1 ps in functional
-  mode on 15 endpoints, the scan inputs of the lanes (`scan_in[10]` to
-  `u_lane2/scan_in[2]` worst) and the request inputs (`req_data[24]`,
-  through an HB4 hold cell). The miss appears at the clock tree (-37.4 ps
-  at the flow's report), where the setup repair stops unable to repair all
-  violations, and grows after global routing (-95.3 ps). Against the same
-  path in the 1.25 GHz top, read with the flow's STA on R07's databases,
-  the wire from the west pins to lane 2 takes 201 ps against 130 ps, the
-  budget's reference arrival is 484.9 ps against 463.0 ps, and the grade
-  lane's view gives that pin 45 ps less slack. The record check fails on
-  that slack and on the wire length (255,830 um against 225,320 um in
-  H03), and flat timing fails in the own checks. H03's grade top, built
-  with the same flow without the mend, missed by 1.4 ps. The flow was not
-  changed in this work.
+- Release 1.3. R07's grade top missed setup by 97.1 ps in functional mode
+  on 15 endpoints: the lanes' scan inputs (`scan_in[10]` to
+  `u_lane2/scan_in[2]` worst) and the request inputs. Run K09 read the
+  causes and changed the top's constraints and flow at both grades:
+  - The scan inputs have no setup check in functional mode, where
+    `scan_en` is low (specification section 5). They are listed as a
+    static crossing, and the new own check `scan_inputs` traces each one
+    to scan data pins alone. It fails on a lane with `scan_in[0]` on a D
+    pin (`make own-checks-selftest`).
+  - Before the setup repair on global routes, the repeaters on each
+    failing path from an input port are taken off and the nets buffered
+    again (`flow/lashio_srp/pre_global_route.tcl`). `req_valid` had run
+    109 um past the request clock gate and back.
+  - The route ECO makes delay cells smaller where hold before routing
+    left more delay than hold needs and setup is below 5 ps, and it
+    buffers far clock pins before it times hold.
+- These changes have had no clean run. The trial builds of K09 reused
+  earlier stages of the grade top (placement of a build of a36684f). With
+  all but the last route ECO change (trial D), the grade top gave setup
+  +6.0 ps and hold +4.8 ps at the flow's report. Its sign-off without
+  the release bars passed 27 checks, `slack` included, and failed:
+  - `clocks`: slew 61.8 ps at the typical corner on
+    `u_merge.res_data[171]`, 54.5 um from its leaf driver, at 3 of 3,602
+    pins, against 60 ps. R07 read 58.1 ps on the same leaf. Buffering
+    pins from 50 um out (trials E and F) cured the slew but clocked the
+    result registers 47.2 ps after the mean against 35.7 ps, so it was
+    not kept. A clock tree with smaller leaf clusters at the top may
+    mend it. That was not tried.
+  - `record`: the new exception (21 against 20, 1,441 excepted endpoints
+    against 1,420) and the wire length (254,110 um against 225,320, which
+    R07 failed as well). The figures must be recorded from a clean
+    build before the release run.
+  - `crossings`, before the static entry for the scan inputs was added.
+    With it the check passes on the same build.
+  The own checks on that build gave flat timing in functional mode at the
+  slow corner -3.3 ps at the top (2 result outputs, `res_data[185]`
+  worst) and +26.6 ps in the lanes. Every other own check passed.
+  `lef_1g4_top` could not run, because the trial wrote no views.
+- Trial G ran the head's flow from global route on, from the tree of a
+  trial. Its grade top ended at setup -1.4 ps (`u_list.second_group` to a
+  lane command register, inside the top, with no delay cell on it) and
+  hold +5.2 ps. Its sign-off failed `slack` on that endpoint and passed
+  `clocks`, `electrical` and `crossings`. The grade top is therefore not
+  closed: its setup sits within a few ps of zero and moves with each
+  build.
+- The 1.25 GHz top was rebuilt with the same changes in the trial
+  checkout (run K10). Its first build gave setup +26.8 ps and hold +4.9
+  ps, and every own check passed. Its sign-off, stopped after 20 checks,
+  failed `electrical`: slew 0.3207 ns against 0.32 ns at two loads of
+  `lane_out_data[159]`, a net that no change of K09 touched. The global
+  route hook now runs the design repair after taking repeaters off, and
+  both tops were built again with it. The second 1.25 GHz build gave the
+  same setup and hold (+26.8 and +4.9 ps), and its sign-off failed
+  `electrical` again on the same two pins, so that miss remains with the
+  head's flow. It passed `slack` (36 of 36), `clocks` and `crossings`. A
+  slew repair in the route ECO, or a wider margin on that net, may mend
+  it. That was not tried. Both sign-off runs were without the release
+  bars, and their `levels` and `record` results are not used, because
+  the 1.25 GHz lane's own sign-off was not run in the trial checkout.
+- The late change's top (`lashio_srp_eco`) and the hand-off views were
+  not built with these changes.
 - The grade's gate simulation, which failed in H03 (a lane assertion from
   seed 2), passes on R07's grade top. Its cause was not read.
 - Setup after the hold recovery falls by more than the 5 ps allowed in
