@@ -41,10 +41,9 @@ other. Both resets are active low and may be asserted and released
 asynchronously, because each is synchronized inside the block. A core
 reset alone keeps the tables, and a register-port reset alone leaves the
 core running. ``rst_n`` must stay low for at least two rising edges of
-``clk``, and ``reg_rst_n`` for at least one rising edge of ``reg_clk``.
-Release 1.2 needs ``reg_rst_n`` low for three rising edges of ``reg_clk``,
-because after a shorter reset its port can acknowledge the next request
-with the access that the reset cut. Commit 4f8c62e removes that fault.
+``clk``, and ``reg_rst_n`` for at least three rising edges of ``reg_clk``,
+because the port takes its reset up to three edges after the pin falls
+(interface specification, section 2.2).
 
 The insertion delay and skew at each clock pin are listed in the
 following table (run T09, extracted parasitics, the flow's final report;

@@ -78,15 +78,14 @@ The register port keeps running through a core reset.
 -----------------------
 
 ``reg_rst_n`` passes through a two-stage synchronizer on ``reg_clk`` and
-must be low at one rising edge of ``reg_clk`` or more. A register-port
+must be low at three rising edges of ``reg_clk`` or more. A register-port
 reset alone clears the handshake: ``reg_ack`` is low and ``reg_rdata`` is
 zero, and ``reg_req`` is ignored while the port is in reset. The core keeps
 running. A table write already handed to the core completes in the core,
 but is not acknowledged. After the port reset ends, no new request is
 passed to the core until the core has finished the previous one, so a
 request is never acknowledged by the completion of an earlier one (section
-6.4). This holds for a reset of one edge and a request raised in the cycle
-of its release.
+6.4). This holds for a request raised in the cycle of the release.
 
 The reset takes effect in the port two ``reg_clk`` edges after the pin is
 sampled low. An access whose ``reg_req`` falls before ``reg_ack`` rises is
@@ -94,6 +93,12 @@ ended at once in the same way, with no acknowledge, so an initiator should
 lower ``reg_req`` with ``reg_rst_n``. A request still high when the port
 leaves reset is carried out, so an access that the reset cut can be made
 twice.
+
+When the first stage misses the first low edge, the reset takes effect one
+edge later. A reset of fewer than three edges can therefore end before the
+port has taken it. A request raised in the cycle of its release is then
+passed to the core, cut by the delayed reset and carried out again, and
+an armed ERR_INJECT is spent on the first of the two writes.
 
 2.3 Scan
 --------
