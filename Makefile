@@ -83,7 +83,7 @@ endef
 # then hold and setup, timed in a session for each mode and made in a last one
 define route_eco
 	rm -f $(2)/route_eco.spef $(2)/route_eco_hold_func.txt $(2)/route_eco_hold_shift.txt \
-	  $(2)/route_eco_access.txt $(2)/route_eco_trim.txt
+	  $(2)/route_eco_access.txt $(2)/route_eco_trim.txt $(2)/route_eco_slew.txt
 	$(1) run RUN_SCRIPT=$(ROOT)/flow/lib/route_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_1_route_eco_clock ROUTE_ECO_STEP=clock || { \
 	  grep -o 'Pin [^ ]* does not have access point' $(3)/6_1_route_eco_clock.log \
@@ -440,7 +440,8 @@ $(GRADE_STAMPS)/source.done: $(GRADE_STAMPS)/source.hash
 # each level, before and after the late change, by scripts/signoff_steps.sh:
 # the lane's sign-off and the change on the routed lane run beside the top's
 # flow, and the two top-level sign-off runs side by side once the top is
-# routed, each after its own checks. Every step runs even when an earlier
+# routed, each after its own checks. The 1.4 GHz grade's flows run beside
+# all of this, at the same thread count. Every step runs even when an earlier
 # one fails, and the target fails if any did or could not run. The release
 # run adds the release bars: make signoff SIGNOFF_FLAGS=--release
 ifneq ($(wildcard scripts/checks.mk),)

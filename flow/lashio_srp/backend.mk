@@ -21,6 +21,10 @@ export ROUTE_ECO_PORT_MARGIN  = 20
 # route ECO makes such cells smaller until setup has this slack again.
 export ROUTE_ECO_SETUP_TARGET = 5
 
+# Loads that extraction takes above this slew, in ps at the slow corner, get
+# a buffer. It lies 10% under the 320 ps limit of the cells.
+export ROUTE_ECO_MAX_SLEW = 288
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -17,6 +17,11 @@
 #   at a time and the smallest first, where hold through the cell stays at
 #   its threshold or above in that mode. Only a level that sets
 #   ROUTE_ECO_SETUP_TARGET does this.
+# * Slew, where placement estimates read a long run on M2 as short. A lane
+#   output crossing 97 um of M2 was estimated at 173 ps and extracted at
+#   321 ps against 320 ps (run K10). Loads above ROUTE_ECO_MAX_SLEW at the
+#   slow corner move to a buffer halfway from their driver. Only a level
+#   that sets it does this.
 # * The tree builder clusters a few registers with a leaf buffer up to 82 um
 #   away, and the longest leaf wire broke the clock slew limit at the
 #   typical corner (64.2 ps against 60 ps, run S10). A clock pin farther than
@@ -42,6 +47,8 @@ set port_names  $::env(ROUTE_ECO_PORTS)
 set spef_file   $::env(RESULTS_DIR)/route_eco.spef
 set trim_file   $::env(RESULTS_DIR)/route_eco_trim.txt
 set setup_target [env_var_or_empty ROUTE_ECO_SETUP_TARGET]
+set max_slew     [env_var_or_empty ROUTE_ECO_MAX_SLEW]
+set slew_file    $::env(RESULTS_DIR)/route_eco_slew.txt
 
 # ----------------------------------------------------------------------------
 # Hold on the extracted level, one mode a session
@@ -162,6 +169,22 @@ if {$::env(ROUTE_ECO_STEP) eq "times"} {
       }
     }
     close $channel
+  }
+
+  # Loads over the slew target, by their names in the database
+  if {$mode eq "func" && $max_slew ne ""} {
+    set channel [open $slew_file w]
+    set count 0
+    foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $max_slew} {
+        set iterm [sta::sta_to_db_pin $pin]
+        puts $channel [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+        incr count
+      }
+    }
+    close $channel
+    utl::info FLW 985 "$count loads over $max_slew ps of slew"
   }
 
   # A later search frees the paths of the one before, so the endpoints are
@@ -311,11 +334,30 @@ if {!$clock_step && [file exists $trim_file]} {
   }
   close $channel
 }
+# Loads over the slew target, grouped by net
+set slew_nets {}
+if {!$clock_step && [file exists $slew_file]} {
+  set channel [open $slew_file]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line inst_name term_name slew
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
+      utl::error FLW 986 "Load $inst_name/$term_name of the slew list is not in the database"
+    }
+    set load [$inst findITerm $term_name]
+    dict lappend slew_nets [[$load getNet] getName] $load
+  }
+  close $channel
+}
+
 if {$clock_step && ![llength $far]} {
   utl::info FLW 970 "No clock pin is farther than [expr {$limit / $dbu}] um from its leaf driver"
   exit
 }
-if {![llength $far] && ![llength $hold_pins] && ![llength $trims]} {
+if {![llength $far] && ![llength $hold_pins] && ![llength $trims] && ![dict size $slew_nets]} {
   utl::info FLW 970 "No clock pin is farther than [expr {$limit / $dbu}] um from its leaf driver,\
     and no endpoint is short of its hold threshold"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -360,6 +402,52 @@ foreach entry $far {
     [[$pin getInst] getName] [expr {(abs([lindex [$pin getAvgXY] 1] - [lindex [$driver getAvgXY] 1]) \
     + abs([lindex [$pin getAvgXY] 2] - [lindex [$driver getAvgXY] 2])) / double($dbu)}] \
     [[$driver getInst] getName]]
+}
+
+# A slew buffer goes halfway between the driver and the middle of its loads
+set slew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {net_name loads} $slew_nets {
+  set source [[lindex $loads 0] getNet]
+  set driver ""
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne ""} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  } elseif {[llength [$source getBTerms]] == 1} {
+    set box [[$source getBTerms] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver_name [[$source getBTerms] getName]
+  } else {
+    utl::error FLW 987 "Net $net_name of the slew list has no single driver"
+  }
+  set load_x 0
+  set load_y 0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    set load_x [expr {$load_x + $x / double([llength $loads])}]
+    set load_y [expr {$load_y + $y / double([llength $loads])}]
+  }
+  set name [string map [list . _ / _ "\[" _ "\]" _ "\\" "" "\$" _] $net_name]
+  set buffer [odb::dbInst_create $block $slew_master "${name}_slew_eco"]
+  set net [odb::dbNet_create $block "${name}_slew_eco_net"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  $buffer setLocation [expr {round(($driver_x + $load_x) / 2)}] [expr {round(($driver_y + $load_y) / 2)}]
+  $buffer setPlacementStatus PLACED
+  lappend touched $source $net
+  lappend new_cells $buffer
+  utl::info FLW 988 [format "%s: %d loads %.1f um from %s, buffered halfway" $net_name [llength $loads] \
+    [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}] \
+    $driver_name]
 }
 
 # Smaller delay cells keep their place, and their nets are routed again
