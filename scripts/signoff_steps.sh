@@ -6,10 +6,12 @@
 # its views are written. The lane's sign-off and the change on the routed
 # lane run beside the top's flow; once the top is routed, the top's sign-off
 # and the reassembled top's sign-off run side by side, each after the own
-# checks of its level. The 1.4 GHz grade follows in the same way. Each level's sign-off follows the lane run whose
-# figures its levels check reads. Every step runs even when an earlier one
-# failed, except those whose inputs could not be made, and the script fails
-# if any step failed or did not run.
+# checks of its level. The 1.4 GHz grade's lane and top flows run beside
+# all of this, and its top's sign-off follows once both grades are done.
+# Each level's sign-off follows the lane run whose figures its levels check
+# reads. Every step runs even when an earlier one failed, except those whose
+# inputs could not be made, and the script fails if any step failed or did
+# not run.
 #
 # Arguments: the step log folder. Environment: MAKE_CMD (the make command of
 # the caller), BUILD_DIR, SIGNOFF_FLAGS (added to each sign-off run),
@@ -35,6 +37,25 @@ step() {
 flags=${SIGNOFF_FLAGS:-}
 side=${SIDE_CORES:-4}
 pair=${PAIR_CORES:-7}
+
+# Both grades read the late change's source copy, so it is made once here
+step grade_source $MAKE_CMD --no-print-directory grade-source
+source_ok=$?
+
+# 1.4 GHz grade flows: its lane, then its lane's sign-off beside its top's
+# flow. A flow's results do not depend on what runs beside it, only on its
+# thread count.
+if [ "$source_ok" -eq 0 ]; then
+  {
+    if step grade_lane_flow $MAKE_CMD --no-print-directory grade-lane; then
+      step grade_lane_signoff signoff run signoff/srp_lane_1g4.toml -j "$side" $flags \
+        --out "$BUILD_DIR/signoff/srp_lane_1g4" &
+      step grade_top_flow $MAKE_CMD --no-print-directory grade-views
+      wait
+    fi
+  } &
+  grade_branch=$!
+fi
 
 # Lane sign-off, then the change on the routed lane with its own sign-off
 {
@@ -65,30 +86,23 @@ if [ "$top_ok" -eq 0 ]; then
   [ -n "${eco_branch:-}" ] && wait "$eco_branch"
 fi
 
-# The 1.4 GHz grade: its lane's sign-off beside its top's flow, then its own
-# checks beside its top's sign-off, which reads the lane's run. The own
-# checks compare the grade's LEF views with the 1.25 GHz ones.
-if step grade_lane_flow $MAKE_CMD --no-print-directory grade-lane; then
-  step grade_lane_signoff signoff run signoff/srp_lane_1g4.toml -j "$side" $flags \
-    --out "$BUILD_DIR/signoff/srp_lane_1g4" &
-  grade_lane_branch=$!
-  step grade_top_flow $MAKE_CMD --no-print-directory grade-views
-  grade_ok=$?
-  wait "$grade_lane_branch"
-  if [ "$grade_ok" -eq 0 ] && [ "$top_ok" -eq 0 ]; then
-    step top_views $MAKE_CMD --no-print-directory top-views
-    step own_checks_1g4 $MAKE_CMD --no-print-directory own-checks-1g4 &
-    grade_checks_branch=$!
-    step grade_top_signoff signoff run signoff/lashio_srp_1g4.toml -j "$pair" $flags \
-      --out "$BUILD_DIR/signoff/lashio_srp_1g4"
-    wait "$grade_checks_branch"
-  fi
+# The 1.4 GHz grade's own checks beside its top's sign-off, which reads its
+# lane's run. The own checks compare the grade's LEF views with the
+# 1.25 GHz ones.
+[ -n "${grade_branch:-}" ] && wait "$grade_branch"
+if [ "$(cat "$logs/grade_top_flow.rc" 2>/dev/null)" = 0 ] && [ "$top_ok" -eq 0 ]; then
+  step top_views $MAKE_CMD --no-print-directory top-views
+  step own_checks_1g4 $MAKE_CMD --no-print-directory own-checks-1g4 &
+  grade_checks_branch=$!
+  step grade_top_signoff signoff run signoff/lashio_srp_1g4.toml -j "$pair" $flags \
+    --out "$BUILD_DIR/signoff/lashio_srp_1g4"
+  wait "$grade_checks_branch"
 fi
 
 echo
 echo "Steps of make signoff"
 status=0
-for name in top_flow lane_signoff lane_eco_signoff eco_top own_checks top_signoff \
+for name in grade_source top_flow lane_signoff lane_eco_signoff eco_top own_checks top_signoff \
     own_checks_eco top_eco_signoff grade_lane_flow grade_lane_signoff grade_top_flow \
     top_views own_checks_1g4 grade_top_signoff; do
   if [ -f "$logs/$name.rc" ]; then
