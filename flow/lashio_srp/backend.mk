@@ -9,10 +9,12 @@
 # to extraction of 19 in 20 endpoints near the margin (7.4 and 6.6 ps at the
 # fast corner, run H01), and the route ECO repairs the endpoints that end
 # below the guard. Flat timing reads the request inputs about 17 ps worse
-# than the top alone (runs S10, T09), so their paths keep 20 ps.
+# than the top alone (runs S10, T09), so their paths keep 20 ps. The scan
+# inputs do the same in shift mode (scan_in[19] at -5.4 ps flat at the
+# 1.4 GHz grade, run R08), and their setup has thousands of ps to spare.
 export HOLD_SLACK_MARGIN      = 10
 export ROUTE_ECO_HOLD_GUARD   = 3
-export ROUTE_ECO_PORTS        = req_*
+export ROUTE_ECO_PORTS        = req_* scan_in*
 export ROUTE_ECO_PORT_MARGIN  = 20
 
 # The hold repair before routing can leave more delay on a path than hold
