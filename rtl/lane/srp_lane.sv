@@ -339,35 +339,14 @@ module srp_lane #(
   // ==========================================================================
 
   // The checks start at the first reset, because the state before it is
-  // undefined. The flag has no load in synthesis, which reads its first
-  // form, so that the frozen lane's netlist stays as it was signed off.
+  // undefined. The flag has no load in synthesis.
   logic checks_armed = 1'b0;
 
-`ifdef SYNTHESIS
   always @(posedge clk) begin
     if (!lane_rst_n) begin
       checks_armed <= 1'b1;
     end
   end
-`else
-  // A gate simulation starts the reset synchronizers' flops at random
-  // values, so lane_rst_n can be low at one to three edges before the true
-  // reset, after which the lane runs on from an undefined state. The checks
-  // therefore start only after eight successive edges in reset.
-  logic [3:0] reset_edges = '0;
-
-  always @(posedge clk) begin
-    if (lane_rst_n) begin
-      reset_edges <= '0;
-    end else if (reset_edges != 4'd8) begin
-      reset_edges <= reset_edges + 4'd1;
-    end
-
-    if (!lane_rst_n && reset_edges == 4'd7) begin
-      checks_armed <= 1'b1;
-    end
-  end
-`endif
 
   // Writes must arrive at least 9 cycles apart, because the write register
   // still feeds the SRGB write eight cycles after it is loaded
