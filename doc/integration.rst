@@ -132,7 +132,7 @@ synchronizers and must be low in functional operation.
 The views of this section are release 1.2's. The hold recovery on the head
 of main (specification section 14) keeps every chain's ports, clock
 domain and length (346 to 347 flops in a lane) and orders each chain by
-clock branch. Its views are not released (run R07).
+clock branch. Its views are not released (run R10).
 
 6. Hand-off views
 =================

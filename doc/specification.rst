@@ -318,7 +318,7 @@ the late change is made as a patch and a script on the lane database.
 One such change was made at the top: the register port ends an access
 whose request falls before its acknowledge (commit 4f8c62e, review row
 S1, the ``reset_port`` bench run), so the top was laid out again from
-synthesis (run R07). The lane did not change. The frozen outlines are
+synthesis (signed off in run R10). The lane did not change. The frozen outlines are
 listed in the following table.
 
 ==============  ===================  ============  ============
@@ -442,18 +442,16 @@ The split of the drop stays 0.4% in the lane and 1.6% at the top.
 -----------
 
 Release 1.2 signed both levels of the grade off (runs K08 and R05). After
-the hold recovery and the register-port mend, the clean run R07 signs the
-grade lane off at +3.3 ps of setup, and the grade top misses setup by
-97.1 ps on the lanes' scan inputs and the request inputs. The top's
-changes of run K09 (sections 5, 13.2 and 14.2) gave the grade top +6.0 ps
-of setup and +4.8 ps of hold on a trial build that reused earlier
-stages. That build still misses the clock slew limit at the typical
-corner by 1.8 ps and flat timing at the top by 3.3 ps, and the changes
-have had no clean sign-off run.
+the hold recovery and the register-port mend, with the top's changes of
+run K09 (sections 5, 13.2 and 14.2), the clean run R10 signs both levels
+off again: the lane at +3.3 ps of setup and +8.8 ps of hold, the top at
++13.9 ps and +6.6 ps. Flat timing across both levels passes in both modes
+at the slow and fast corners, with +0.6 ps of hold at the top as its
+smallest margin.
 
 On the workload at the slow corner the lane draws 33.55 mW and drops
-0.392% of the supply, and the top with its four lanes draws 175.8 mW and
-drops 1.21% (run R07).
+0.392% of the supply, and the top with its four lanes draws 175.2 mW and
+drops 1.21% (run R10).
 
 14. Hold recovery
 =================
@@ -509,6 +507,8 @@ Endpoints                  Threshold    Reason
 lane, every endpoint       7 ps         flat timing reads 4 to 6 ps worse, and the
                                         late change's reroute costs 0.5 ps
 top, request inputs        20 ps        flat timing reads them about 17 ps worse
+top, scan inputs           20 ps        flat timing reads them worse in the same
+                                        way (-5.4 ps against the 3 ps guard, R08)
 top, every other endpoint  3 ps         guard for the stage's own reroute
 =========================  ===========  ==========================================
 
@@ -517,7 +517,11 @@ functional endpoint whose setup slack is below 5 ps, one cell at a time
 and the smallest size first, as long as hold through the cell keeps its
 threshold in functional mode. The stage buffers far clock pins in a
 session of its own before it times hold, so that hold is repaired on the
-buffered registers too.
+buffered registers too. Placement estimates a long run on M2 as short,
+and one lane output that crossed 97 um of M2 was extracted at 321 ps of
+slew against the cells' 320 ps (run K10). So the top's stage also moves
+every load whose extracted slew at the slow corner is above 288 ps, 10%
+under that limit, to a buffer halfway from its driver.
 
 The lane repairs setup to 28 ps at 1.25 GHz and 5 ps in the grade, because
 delay cells on the lane's ``rst_n`` input took it to +21.4 ps and the
@@ -526,26 +530,24 @@ setup pass at global route wins it back.
 14.3 Status
 -----------
 
-Every figure here comes from the clean sign-off run R07 at commit
-5a21bef, which also holds the register-port mend. Release 1.3 has not
-been declared. The hold cells in each final database, counted by the
-project's hold buffer count (resizer cells, route ECO cells and lockup
-latches together), are given in the following table with release 1.2's
-count.
+Every figure here comes from the clean sign-off run R10 at commit
+f9859c8. Release 1.3 has not been declared. The hold cells in each final
+database, counted by the project's hold buffer count (resizer cells,
+route ECO cells and lockup latches together), are given in the following
+table with release 1.2's count.
 
 ===================  ===========  ==========  ===========
-Level                Release 1.2  R07         Target
+Level                Release 1.2  R10         Target
 ===================  ===========  ==========  ===========
 lane, 1.25 GHz       1,324        314         529
 lane, 1.4 GHz        1,257        284         502
-top, 1.25 GHz        5,245        569         1,500
-top, 1.4 GHz         5,496        865         1,500
+top, 1.25 GHz        5,245        878         1,500
+top, 1.4 GHz         5,496        797         1,500
 ===================  ===========  ==========  ===========
 
-Every count meets its target. Setup does not hold at every level. The
-1.25 GHz lane gains (+47.5 ps against +32.7) and so does the 1.25 GHz top
-(+21.9 ps against +17.4), but the grade lane signs off at +3.3 ps (+10.0)
-and the grade top misses by 97.1 ps on the lanes' scan inputs and the
-request inputs in functional mode (section 13.4). Both lanes, both 1.25
-GHz tops and the changed lane give SIGNOFF PASS with the release bars.
-Release 1.2 stays the last signed-off release.
+Every count meets its target. The 1.25 GHz lane gains setup (+47.5 ps
+against +32.7), and so do the 1.25 GHz top (+26.8 ps against +17.4) and
+the grade top (+13.9 ps against +4.8). The grade lane signs off at
++3.3 ps against +10.0, a loss of more than the 5 ps allowed. All six
+configurations give SIGNOFF PASS. Release 1.2 stays the last declared
+release.

@@ -66,3 +66,6 @@ K09F,lashio_srp_1g4,trial,signoff,6.0,0.0,4.4,,,,far clock pins from 50 um in a 
 K10,lashio_srp,trial,signoff,26.8,0.0,4.9,,,,1.25 GHz top rebuilt with K09's changes: own checks 12 of 12 (flat setup +25.4 ps hold +4.9 ps); sign-off stopped after 20 checks: slack crossings clocks lvs passed and electrical failed (slew 0.3207 ns against 0.32 on lane_out_data[159] loads)
 K09G,lashio_srp_1g4,trial,signoff,-1.4,-1.4,5.2,,0,,head's flow from global route on (A's tree): -4.0 ps at grt; route ECO trimmed 12 delay cells and added 57; sign-off without release bars 28 passed; failed slack (-1.389 ps on u_list.second_group to a lane command register) and record
 K10B,lashio_srp,trial,signoff,26.8,0.0,4.9,,,,1.25 GHz top again with the design repair after unbuffering: same final figures; sign-off again failed electrical (0.3207 ns at the same two pins); slack clocks crossings passed; levels and record not judged (no lane report)
+R08,all,14b79ab,signoff,26.9,0.0,4.9,0,0,73085.0,make signoff SIGNOFF_FLAGS=--record from a clean checkout (102 min with the grade beside): SIGNOFF PASS at srp_lane srp_lane-eco srp_lane_1g4 and lashio_srp_1g4 (setup +13.9 ps hold +7.2 ps); both 1.25 GHz tops failed gatesim (a lane assertion armed by a random-start reset edge in the final netlist); grade own checks 11/12 (flat shift fast hold -5.4 ps from scan_in[19]); own checks 10/10 12/12
+R09,all,f5e46e2,stopped,,,,,,,make signoff SIGNOFF_FLAGS=--record stopped after 23 min: the lane sign-off failed design (rtl/tool_switches on the `ifdef SYNTHESIS of the lane check arming); the arming was reverted and the bench holds assertions off through the first reset instead
+R10,all,f9859c8,signoff,26.8,0.0,4.9,0,0,73085.0,make signoff SIGNOFF_FLAGS=--record from a clean checkout (97 min): SIGNOFF PASS at srp_lane (28) srp_lane-eco (29) lashio_srp (29) lashio_srp-eco (30) srp_lane_1g4 (28) lashio_srp_1g4 (29; setup +13.9 ps hold +6.6 ps); own checks 10/10 12/12 12/12; figures recorded in runs/signoff.csv; hold cells 314 284 878 797

@@ -6,19 +6,19 @@ lashio_srp,bench_long_results_per_cycle,0.5
 lashio_srp,bench_results_per_cycle,1
 lashio_srp,bench_workload_end_ns,7089.2
 lashio_srp,bench_workload_start_ns,5466.8
-lashio_srp,cell_area_um2,2824.04
+lashio_srp,cell_area_um2,2796.2
 lashio_srp,core_area_um2,73085
 lashio_srp,die_area_um2,74326.1
-lashio_srp,excepted_endpoints,1428
-lashio_srp,exceptions,20
-lashio_srp,hold_slack_ns,0.005616
+lashio_srp,excepted_endpoints,1449
+lashio_srp,exceptions,21
+lashio_srp,hold_slack_ns,0.004924
 lashio_srp,max_delays_ns,10.8
 lashio_srp,period_ns,0.8
-lashio_srp,power_mw,231.64
-lashio_srp,setup_slack_ns,0.021936
-lashio_srp,synth_cells,14813
-lashio_srp,timed_endpoints,17760
-lashio_srp,wire_length_um,258736
+lashio_srp,power_mw,230.847
+lashio_srp,setup_slack_ns,0.026787
+lashio_srp,synth_cells,14840
+lashio_srp,timed_endpoints,17739
+lashio_srp,wire_length_um,221572
 lashio_srp-eco,bench_cycles,9377
 lashio_srp-eco,bench_latency_cycles,23
 lashio_srp-eco,bench_long_latency_cycles,24
@@ -26,19 +26,19 @@ lashio_srp-eco,bench_long_results_per_cycle,0.5
 lashio_srp-eco,bench_results_per_cycle,1
 lashio_srp-eco,bench_workload_end_ns,7089.2
 lashio_srp-eco,bench_workload_start_ns,5466.8
-lashio_srp-eco,cell_area_um2,2824.04
+lashio_srp-eco,cell_area_um2,2796.2
 lashio_srp-eco,core_area_um2,73085
 lashio_srp-eco,die_area_um2,74326.1
-lashio_srp-eco,excepted_endpoints,1428
-lashio_srp-eco,exceptions,20
-lashio_srp-eco,hold_slack_ns,0.005616
+lashio_srp-eco,excepted_endpoints,1449
+lashio_srp-eco,exceptions,21
+lashio_srp-eco,hold_slack_ns,0.004924
 lashio_srp-eco,max_delays_ns,10.8
 lashio_srp-eco,period_ns,0.8
-lashio_srp-eco,power_mw,231.692
-lashio_srp-eco,setup_slack_ns,0.021936
-lashio_srp-eco,synth_cells,14813
-lashio_srp-eco,timed_endpoints,17760
-lashio_srp-eco,wire_length_um,258736
+lashio_srp-eco,power_mw,230.898
+lashio_srp-eco,setup_slack_ns,0.026787
+lashio_srp-eco,synth_cells,14840
+lashio_srp-eco,timed_endpoints,17739
+lashio_srp-eco,wire_length_um,221572
 lashio_srp_1g4,bench_cycles,9778
 lashio_srp_1g4,bench_latency_cycles,23
 lashio_srp_1g4,bench_long_latency_cycles,24
@@ -46,19 +46,19 @@ lashio_srp_1g4,bench_long_results_per_cycle,0.5
 lashio_srp_1g4,bench_results_per_cycle,1
 lashio_srp_1g4,bench_workload_end_ns,6574.2
 lashio_srp_1g4,bench_workload_start_ns,5126.2
-lashio_srp_1g4,cell_area_um2,2854.24
+lashio_srp_1g4,cell_area_um2,2842.14
 lashio_srp_1g4,core_area_um2,73085
 lashio_srp_1g4,die_area_um2,74326.1
-lashio_srp_1g4,excepted_endpoints,1420
-lashio_srp_1g4,exceptions,20
-lashio_srp_1g4,hold_slack_ns,0.005876
+lashio_srp_1g4,excepted_endpoints,1441
+lashio_srp_1g4,exceptions,21
+lashio_srp_1g4,hold_slack_ns,0.00664
 lashio_srp_1g4,max_delays_ns,10.714
 lashio_srp_1g4,period_ns,0.714
-lashio_srp_1g4,power_mw,175.442
-lashio_srp_1g4,setup_slack_ns,-0.001423
-lashio_srp_1g4,synth_cells,14796
-lashio_srp_1g4,timed_endpoints,17744
-lashio_srp_1g4,wire_length_um,225324
+lashio_srp_1g4,power_mw,175.247
+lashio_srp_1g4,setup_slack_ns,0.013938
+lashio_srp_1g4,synth_cells,14819
+lashio_srp_1g4,timed_endpoints,17723
+lashio_srp_1g4,wire_length_um,234865
 srp_lane,bench_cycles,9377
 srp_lane,bench_latency_cycles,23
 srp_lane,bench_long_latency_cycles,24
